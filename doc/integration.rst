@@ -25,11 +25,30 @@ Chains 0 to 7 shift on clk, chain 8 on lite_clk and chain 9 on bypass_clk.
 Resets
 ------
 
-Each domain has its own active-low reset, asserted asynchronously and
-released through a two-flop synchronizer inside the block. The top may
-release them in any order. A domain's reset clears only that domain; the
-interface document lists what each one does at the ports. test_mode bypasses
-the synchronizers.
+Each domain has its own active-low reset. The input is asynchronous and
+goes through a two-flop synchronizer inside the block for both assertion and
+release, so the domain's clock must run while the reset is low, and the
+reset must stay low for at least two of that clock's rising edges. The top
+may assert and release the three resets in any order. A domain's reset
+clears only that domain; the interface document lists what each one does at
+the ports. test_mode bypasses the synchronizers.
+
+After every core reset, power-on included, the block is closed and takes no
+sample until software has written CTRL.apply. The start-up and recovery
+sequence is:
+
+1. Release the resets (or assert and release rst_n to abort a frame).
+2. Stop and empty the payload DMA's previous-line channel and the coder's
+   count return, so that no word of the aborted frame is still in flight.
+   While closed, the block takes and drops whatever arrives on both.
+3. Write the configuration registers (they keep their values over a core
+   reset) and then CTRL.apply. STATUS.closed falls and s_sample_tready
+   rises.
+4. Start the DMA and the coder on the new frame.
+
+An apply written before step 2 is over can let a stale beat or count word
+into the new frame, and an apply already pending when rst_n is released is
+discarded by the block.
 
 Port timing
 -----------

@@ -104,6 +104,8 @@ beat together with each input sample from (line 0, column Ns-1) to
   tuser high. A beat without tuser is discarded when the block waits for the
   first beat. After that, tuser is not checked.
 - A frame with ``Ny = 1`` takes no beats.
+- While the block is closed after a core reset, every beat is taken and
+  discarded, tuser or not.
 - Per frame the block takes ``6 * Nz * Ns * (Ny - 1)`` beats.
 - If no beat is waiting when one is due, the sample waits too; the pipeline
   ahead keeps moving.
@@ -149,7 +151,9 @@ Bits      Field
 ========  =====================================================
 
 s_count_tready is high whenever the core is out of reset: every word is taken
-at once, then accepted or dropped as the plan's count-return rules say.
+at once, then accepted or dropped as the plan's count-return rules say. While
+the block is closed after a core reset, every word is dropped and counted in
+COUNT_DROPS.
 
 Bypass
 ------
@@ -189,6 +193,8 @@ Offset   Name           Access  Fields
                                 per sample (reset 0x080)
 0x20     STATUS         R/W1C   bit 0 busy (a frame is in progress, RO);
                                 bit 1 apply pending (RO);
+                                bit 2 closed (RO): the core has been
+                                reset and waits for an apply;
                                 bits 13..8 COUNT_MISSING, one per stripe
                                 (write 1 to clear)
 0x24     COUNT_DROPS    RO      bits 15..0 count words dropped (saturates)
@@ -241,24 +247,47 @@ lite_rst_n while an apply is pending            The apply is withdrawn if the
                                                 core has not taken it yet;
                                                 otherwise the frame runs with
                                                 the taken configuration.
+rst_n while an apply is pending, or CTRL.apply  The core takes that apply
+written while rst_n is low                      without effect and stays
+                                                closed until the next one.
+CTRL.apply while the core is closed             The core takes it at once,
+                                                loads the configuration and
+                                                opens the sample port.
 ==============================================  ===============================
 
 Resets at the ports
 -------------------
 
-A domain's reset clears only that domain. While rst_n is low the core's
-streams accept nothing and offer nothing (s_sample_tready, s_prevline_tready,
-s_count_tready, m_index_tvalid and m_recon_tvalid low). While lite_rst_n is
-low the AXI4-Lite ready and valid outputs are low. While bypass_rst_n is low
-bypass_out_valid is low. After a core reset the block waits for a sample with
-tuser and a previous-line beat with tuser, and marks the first index and
-reconstructed words of the new frame with tuser, so the DMA and the coder can
-realign.
+A domain's reset clears only that domain. Each reset input is asynchronous
+and passes through a two-flop synchronizer on its domain's clock for both
+edges, so the domain enters reset just after the second rising edge at which
+the input is low, and leaves it at the second rising edge after the input
+rises. The input must be low for at least two rising edges, with the clock
+running. A transfer made at or before the edge at which the domain enters
+reset belongs to the cut traffic.
 
-Each reset is released through a two-flop synchronizer, so a domain leaves
-reset at the second rising edge of its clock after the reset input rises.
-The ready outputs that are high when the domain is idle (s_sample_tready,
-s_prevline_tready, s_count_tready, s_lite_awready, s_lite_wready and
-s_lite_arready) rise at the next edge, the third, and are low before it.
-From then on every cycle is an ordinary one: a transfer offered in the first
-cycle after the release is taken by the usual rules.
+In reset the core's streams accept nothing and offer nothing
+(s_sample_tready, s_prevline_tready, s_count_tready, m_index_tvalid and
+m_recon_tvalid low), the AXI4-Lite ready and valid outputs are low in a lite
+reset, and bypass_out_valid is low in a bypass reset. Every output changes
+only just after a rising edge of its own clock, in reset as at any other
+time.
+
+The ready outputs that are high when the domain is idle (s_prevline_tready,
+s_count_tready, s_lite_awready, s_lite_wready and s_lite_arready) rise at the
+edge after the release, the third, and are low before it. From then on every
+cycle is an ordinary one: a transfer offered in the first cycle after the
+release is taken by the usual rules.
+
+After a core reset the block is closed (STATUS.closed reads 1):
+s_sample_tready stays low, and every previous-line beat and count word is
+taken and dropped. Software flushes the payload DMA and the coder and then
+writes CTRL.apply. The core takes that apply at once, loads the staging
+registers into its shadow configuration, and opens the sample port:
+s_sample_tready rises at the first clk edge after the pending apply becomes
+visible (CTRL.apply reads 1). It then waits for a sample with tuser and a
+previous-line beat with tuser, and marks the first index and reconstructed
+words of the new frame with tuser. An apply that is already pending when the
+core reset ends is taken without effect. After a lite reset alone, the core
+keeps its shadow configuration, and every later frame runs on it until the
+next apply.

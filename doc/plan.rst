@@ -255,22 +255,32 @@ At each close the controller decides the limit of line ``y + 1``::
              (last bias kept, and the stripe's COUNT_MISSING bit set, if not;
               bias is 0 at the start of a frame and at line 0's close)
     err    = 16 * (E(y) + bias) - TARGET * Ns * Nz
-    dead   = (STEP_COST[m] * Ns * Nz) >> 1
-    m_next = m + 1   if err >  dead and m < 16
-           = m - 1   if err < -dead and m > 0
+    up     = (STEP_COST[m] * Ns * Nz) >> 1
+    down   = (STEP_COST[m - 1] * Ns * Nz) >> 1     (m > 0)
+    m_next = m + 1   if err >  up and m < 16
+           = m - 1   if err < -down and m > 0
            = m       otherwise
     (m_next = m when rate control is off)
 
 ``TARGET`` is in sixteenths of a bit per sample. ``STEP_COST[m]`` is the
-estimated saving of one step at limit m, ``16 * log2((2m + 3) / (2m + 1))``
-rounded, in sixteenths of a bit per sample:
+estimated saving of the step from limit m to m + 1,
+``16 * log2((2m + 3) / (2m + 1))`` rounded, in sixteenths of a bit per
+sample:
 
 ====  ==  ==  =  =  =  =  =  =  =  =  ==  ==  ==  ==  ==  ==  ==
 m     0   1   2  3  4  5  6  7  8  9  10  11  12  13  14  15  16
 cost  25  12  8  6  5  4  3  3  3  2  2   2   2   2   2   1   1
 ====  ==  ==  =  =  =  =  =  =  =  =  ==  ==  ==  ==  ==  ==  ==
 
-The dead band of half a step keeps the limit from cycling between two values.
+Each side of the dead band is half the step that crossing it would take, so
+a step up from m and the step back down from m + 1 use the same cost. A
+single threshold per limit would let the controller cycle: with a target of
+4 bits and a line that costs 5.0 bits a sample at m = 0, the error of +1.0
+exceeds half of 1.56 and m becomes 1. The line then costs about 3.44 bits,
+and its error of -0.56 would exceed half of the 0.75-bit step from 1 to 2,
+sending m back to 0 on every line. Against half of the 1.56-bit step from 0
+to 1 it holds at m = 1.
+
 The decision at line ``Ny - 1`` is made and not used.
 
 Count return
@@ -284,11 +294,11 @@ expected tag, and no count is already held for that stripe; otherwise it is
 dropped and COUNT_DROPS counts it. An accepted count is held until the next
 close of its stripe, which uses it and releases it. So a count for line
 ``y - 1`` that arrives after the close of line y is dropped as a wrong tag,
-and that close keeps the last bias. Note that after a core reset the tags
-restart at 0, so a stale word of the old frame whose line number is a
-multiple of 32 would be taken. The coder must not return counts of a frame
-that was cut by a core reset; the block's ``m_index`` tuser marks where the
-new frame begins.
+and that close keeps the last bias. After a core reset the tags restart at
+0, so a word of the cut frame whose line number is a multiple of 32 would
+match. The block is therefore closed after a core reset (see Frame start and
+configuration), and every count word that arrives while it is closed is
+dropped and counted.
 
 Pipeline
 --------
@@ -416,7 +426,11 @@ each cycle. These rules hold for all of them:
   one slot's word to the next slot after a single stall cycle. In the
   wrapper, the macro's address input is the entering slot's address on
   advance and a held copy of the last one otherwise, so the macro's own
-  input register acts as stage E1.
+  input register acts as stage E1. For example, slot A enters E1 at edge 1
+  while slot B waits at E0, and edge 2 is stalled: the macro samples the
+  held address A again at edge 2, not B, and the capture flop loads word A
+  at edge 3. Feeding the macro from the E0 address alone would lose word A
+  at every stall that follows an advance.
 - Read data arrives after the falling edge, so the capture flop sits next to
   the macro with no logic in front of it. We keep 2 ns of slow-corner slack
   on these paths because the macro has a typical-only timing model.
@@ -476,6 +490,27 @@ configuration. Frames with no pending
 apply run back to back without a gap. A frame's end is set by the shadow
 ``Ny``, ``Ns`` and ``Nz``; ``tlast`` on the input is checked, not used.
 
+After a core reset the block is closed. The payload DMA and the coder may
+still hold words of the cut frame: a previous-line beat with tuser waiting at
+the port, or a count word tagged 0 for old line 32. Neither can be told from
+the new frame's own words, so the block takes nothing of a new frame until
+software says that both partners are flushed. While closed, s_sample_tready
+stays low, and every previous-line beat and count word is taken and dropped.
+The core opens when it takes an apply that was requested after the reset
+ended. It then loads the staging registers into the shadow configuration at
+once, and waits for a sample with tuser and a previous-line beat with tuser
+as after any frame. An apply that is already pending when the reset ends, or
+that is written while rst_n is low, was requested before the flush: the core
+takes it without effect, so the regfile clears it, and waits for the next
+one. The sequence for software is to reset the core, flush the DMA and the
+coder, then write CTRL.apply. The staging registers are in the lite_clk
+domain and keep their values, so the frame after the reset runs on the
+configuration that software last programmed.
+
+A lite reset alone returns the staging registers to their reset values and
+withdraws an apply that the core has not taken. The shadow configuration is
+the core's and is kept, so every later frame runs on it until the next apply.
+
 Clocks, resets and modes
 ------------------------
 
@@ -499,24 +534,38 @@ register file holds ``apply_pending`` until it sees the core's
 ``apply_taken``, and the core holds ``apply_taken`` until it sees
 ``apply_pending`` low.
 
-Each domain has its own active-low reset (rst_n, lite_rst_n, bypass_rst_n)
-with asynchronous assertion and a two-flop deassertion synchronizer. Test mode
-bypasses the synchronizers. A domain's reset clears only that domain.
+Each domain has its own active-low reset (rst_n, lite_rst_n, bypass_rst_n).
+The reset input is asynchronous and passes through a two-flop synchronizer on
+the domain's clock for both its assertion and its release, and the
+synchronizer's output drives the asynchronous clears of the domain's flops.
+A domain therefore enters reset just after the second rising edge of its
+clock at which its reset input is low, and leaves it at the second rising
+edge after the input rises. The input must stay low for at least two rising
+edges of a running clock. Test mode bypasses the synchronizers. A domain's
+reset clears only that domain.
+
+The assertion is synchronous because the other domains keep running. A clear
+at an arbitrary time would change a domain's outputs in the middle of a
+cycle: a lite reset that falls just before the clk edge that copies the
+staging registers into the shadow could leave part of the configuration at
+its reset value, and a core reset would change m_index, m_recon and the
+status that the coder, the DMA and the register file sample. Launched from
+the synchronizer's flop, every clear reaches the other domains and the ports
+as an ordinary clock path. OpenSTA does not time through the clear arcs by
+default, so an own check times them (``scripts/check_reset_paths.tcl``).
 
 ==============  ===========================================================
 Reset           Effect
 ==============  ===========================================================
 rst_n           The frame in progress is dropped and every slot emptied.
-                The core waits for the next sample with tuser. The shadow
-                configuration returns to its reset values. Previous-line
-                beats are discarded until one with tuser, and count words are
-                taken only by tag from the new frame's lines. While rst_n is
-                low, s_sample, s_prevline and s_count have tready low and
-                m_index and m_recon have tvalid low.
+                The shadow configuration returns to its reset values and
+                the block is closed until it takes an apply requested after
+                the reset. In reset, s_sample, s_prevline and s_count have
+                tready low and m_index and m_recon have tvalid low.
 lite_rst_n      The staging registers return to their reset values and a
-                pending apply is withdrawn. The core finishes its frame on
-                the shadow copy. While lite_rst_n is low, awready, wready,
-                arready, bvalid and rvalid are low.
+                pending apply is withdrawn. The core keeps its shadow
+                configuration until the next apply. In reset, awready,
+                wready, arready, bvalid and rvalid are low.
 bypass_rst_n    Both bypass stages are emptied (valid low). The core and
                 register file are not affected.
 ==============  ===========================================================
