@@ -78,6 +78,10 @@ CASE_LIST = [
     # returned no bias hides an error in the estimate.
     ("rate_open", Config(8, 4, 20, 3, 13, -1, 3, 6, 2, True, 48),
      dict(seed=15, noise=4), open_loop_coder),
+    # Steady content whose line costs straddle the target between m = 0 and
+    # m = 1: a dead band with one threshold per limit alternates 0, 1, 0, 1.
+    ("rate_hold", Config(24, 8, 10, 3, 13, -1, 3, 6, 0, True, 100),
+     dict(seed=16, noise=30), exact_coder),
     # The limit moves one step a line, so 16 steps up from 0 need Ny > 17.
     ("rate_fast", Config(8, 4, 24, 3, 13, -1, 3, 6, 0, True, 4),
      dict(seed=14), exact_coder),

@@ -289,12 +289,11 @@ def update_statistics(index, accumulator, counter):
 def next_limit(m, estimate, bias, config):
     """Decision at a line close: (limit of the next line, err)."""
     err = 16 * (estimate + bias) - config.target * config.line_samples
-    dead = (STEP_COST[m] * config.line_samples) >> 1
     if not config.rate_enable:
         return m, err
-    if err > dead and m < LIMIT_MAX:
+    if m < LIMIT_MAX and err > (STEP_COST[m] * config.line_samples) >> 1:
         return m + 1, err
-    if err < -dead and m > 0:
+    if m > 0 and err < -((STEP_COST[m - 1] * config.line_samples) >> 1):
         return m - 1, err
     return m, err
 

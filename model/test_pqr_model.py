@@ -244,14 +244,37 @@ class RateLaw(unittest.TestCase):
         return pqr_model.next_limit(m, estimate, bias, config or self.config)[0]
 
     def test_steps(self):
-        # target * 32 = 2048 sixteenths; dead band at m = 5 is (4 * 32) >> 1 = 64
+        # target * 32 = 2048 sixteenths; at m = 5 the band is (4 * 32) >> 1 = 64
+        # above and (5 * 32) >> 1 = 80 below
         self.assertEqual(self.decide(5, 128 + 4), 5)
         self.assertEqual(self.decide(5, 128 + 5), 6)
-        self.assertEqual(self.decide(5, 128 - 4), 5)
-        self.assertEqual(self.decide(5, 128 - 5), 4)
+        self.assertEqual(self.decide(5, 128 - 5), 5)
+        self.assertEqual(self.decide(5, 128 - 6), 4)
         self.assertEqual(self.decide(5, 128, bias=5), 6)
-        self.assertEqual(self.decide(5, 128, bias=-5), 4)
+        self.assertEqual(self.decide(5, 128, bias=-6), 4)
         self.assertEqual(pqr_model.next_limit(5, 130, -1, self.config)[1], 16)
+
+    def test_no_cycle_between_two_limits(self):
+        # Constant content at a target of 4 bits: 5.0 bits a sample at m = 0
+        # and 3.44 at m = 1, after the 1.56-bit step. The limit must settle at 1.
+        config = Config(8, 4, 2, limit=0, rate_enable=True, target=64)
+        line_cost = {0: 160, 1: 110, 2: 86}
+        m = 0
+        trajectory = []
+        for _ in range(8):
+            m = self.decide(m, line_cost[m], config=config)
+            trajectory.append(m)
+        self.assertEqual(trajectory, [1] * 8)
+
+    def test_band_sides_match_the_step(self):
+        # A step up from m and the step back down from m + 1 use the same cost
+        config = Config(8, 4, 2, limit=0, rate_enable=True, target=64)
+        for m in range(16):
+            half = (pqr_model.STEP_COST[m] * 32) >> 1
+            for estimate in range(80, 180):
+                err = 16 * estimate - 2048
+                self.assertEqual(self.decide(m, estimate, config=config) == m + 1, err > half)
+                self.assertEqual(self.decide(m + 1, estimate, config=config) == m, err < -half)
 
     def test_limits_clip(self):
         self.assertEqual(self.decide(16, 4000), 16)
@@ -271,6 +294,12 @@ class RateLaw(unittest.TestCase):
         ups, downs = gen_cases.limit_moves(moving)
         self.assertGreater(ups, 20)
         self.assertGreater(downs, 20)
+        _, _, steady = frame("rate_hold")
+        returns = 0
+        for s in range(6):
+            column = [row[s] for row in steady.limits]
+            returns += sum(column[y] == column[y - 2] != column[y - 1] for y in range(2, len(column)))
+        self.assertLessEqual(returns, 2)
 
 
 class CountReturn(unittest.TestCase):
