@@ -102,6 +102,7 @@ module pqr
   logic        apply_pending;
   logic        apply_taken;
   logic        busy;
+  logic        closed;
   logic [5:0]  count_missing;
   logic [5:0]  missing_clear;
   logic [15:0] count_drops;
@@ -143,6 +144,7 @@ module pqr
     .apply_pending(apply_pending),
     .apply_taken(apply_taken),
     .busy(busy),
+    .closed(closed),
     .count_missing(count_missing),
     .missing_clear(missing_clear),
     .count_drops(count_drops),
@@ -228,6 +230,7 @@ module pqr
     .apply_pending(apply_pending),
     .apply_taken(apply_taken),
     .busy(busy),
+    .closed(closed),
     .sof_errors(sof_errors),
     .frames(frames),
     .limits(limits),
@@ -395,6 +398,7 @@ module pqr
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .frame_start(frame_start),
+    .closed(closed),
     .cfg_ns(shadow_ns),
     .cfg_nz(shadow_nz),
     .cfg_limit(shadow_limit),

@@ -2,7 +2,9 @@
 // previous-line beat when one is due and the stripe's new limit at the start of every later line,
 // and lets a bubble in when either is missing. It counts each sample's position, checks the
 // framing, and loads the shadow configuration at a frame start once the pipeline has drained.
-// The pipeline enable advance comes only from the registered almost-full flags of the output FIFOs.
+// After a reset it stays closed, dropping previous-line beats, until an apply requested after the
+// reset arrives. The pipeline enable advance comes only from the registered almost-full flags of
+// the output FIFOs.
 module pqr_core
   import pqr_pkg::*;
 #(
@@ -45,6 +47,7 @@ module pqr_core
   input  logic                     apply_pending,
   output logic                     apply_taken,
   output logic                     busy,
+  output logic                     closed,
   output logic [15:0]              sof_errors,
   output logic [15:0]              frames,
   output logic [29:0]              limits,
@@ -197,11 +200,16 @@ module pqr_core
   logic        running;
   logic [4:0]  in_flight;
   logic        apply_request;
+  logic        armed;
+  logic        absorb;
+  logic        open_now;
   logic        load;
   logic        load_clock;
 
   assign apply_request = apply_pending & !apply_taken;
-  assign load = take & !running & apply_request;
+  assign absorb = apply_request & !armed;
+  assign open_now = closed & armed & apply_request;
+  assign load = open_now | (take & !running & apply_request);
 
   pqr_clock_gate u_gate_load (.clk(clk), .enable(load | !rst_n), .scan_en(scan_en), .gated_clk(load_clock));
 
@@ -238,10 +246,22 @@ module pqr_core
   end
 
   // apply handshake
+  // An apply still pending when the reset ends was requested before the partners were flushed,
+  // so it is taken without effect. Only one seen after apply_pending was low opens the core.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) apply_taken <= 1'b0;
-    else if (load) apply_taken <= 1'b1;
+    else if (load | absorb) apply_taken <= 1'b1;
     else if (!apply_pending) apply_taken <= 1'b0;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) armed <= 1'b0;
+    else if (!apply_pending) armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) closed <= 1'b1;
+    else if (open_now) closed <= 1'b0;
   end
 
   // entry position
@@ -288,7 +308,7 @@ module pqr_core
   assign take = advance & !sample_empty & (running | start) & (!beat_due | beat_ready) & limit_ok;
 
   assign discard_sample = !running & !sample_empty & !sample_tuser;
-  assign discard_beat = waiting_first_beat & !beat_empty & !beat_head[16];
+  assign discard_beat = !beat_empty & (closed | (waiting_first_beat & !beat_head[16]));
   assign sample_pop = take | discard_sample;
   assign beat_pop = (take & beat_due) | discard_beat;
 
@@ -319,7 +339,7 @@ module pqr_core
       s_sample_tready <= 1'b0;
       s_prevline_tready <= 1'b0;
     end else begin
-      s_sample_tready <= !sample_fills & !apply_hold;
+      s_sample_tready <= !sample_fills & !apply_hold & (!closed | open_now);
       s_prevline_tready <= !((beat_full & !beat_pop)
                            | (beat_almost_full & !beat_full & beat_push & !beat_pop));
     end

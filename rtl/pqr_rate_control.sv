@@ -8,6 +8,7 @@ module pqr_rate_control (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        frame_start,
+  input  logic        closed,
   input  logic [7:0]  cfg_ns,
   input  logic [6:0]  cfg_nz,
   input  logic [4:0]  cfg_limit,
@@ -174,7 +175,7 @@ module pqr_rate_control (
     end
   end
 
-  assign accept   = word_valid && word_stripe_legal && word_tag == tag_after_close && !held_after_close;
+  assign accept   = word_valid && !closed && word_stripe_legal && word_tag == tag_after_close && !held_after_close;
   assign drop     = word_valid && !accept;
   assign new_bias = $signed({1'b0, word_count}) - $signed({6'b0, estimate_after_close});
 
@@ -276,11 +277,15 @@ module pqr_rate_control (
   logic [2:0]                  d2_stripe;
   logic [4:0]                  d2_limit;
   logic signed [ERR_WIDTH-1:0] d2_err;
-  logic [DEAD_WIDTH-1:0]       d2_dead;
+  logic [DEAD_WIDTH-1:0]       d2_dead_up;
+  logic [DEAD_WIDTH-1:0]       d2_dead_down;
   logic                        d2_clk;
-  logic [18:0]                 cost_product;
+  logic [18:0]                 cost_up;
+  logic [18:0]                 cost_down;
 
-  assign cost_product = step_cost(d1_limit) * line_samples;
+  // The step down from m costs what the step up from m - 1 saves
+  assign cost_up   = step_cost(d1_limit) * line_samples;
+  assign cost_down = step_cost(d1_limit - 5'd1) * line_samples;
 
   pqr_clock_gate u_gate_d2 (.clk(clk), .enable(d1_valid), .scan_en(scan_en), .gated_clk(d2_clk));
 
@@ -288,7 +293,8 @@ module pqr_rate_control (
     d2_stripe <= d1_stripe;
     d2_limit  <= d1_limit;
     d2_err    <= (ERR_WIDTH'(d1_sum) <<< 4) - $signed({4'b0, target_total});
-    d2_dead   <= cost_product[18:1];
+    d2_dead_up   <= cost_up[18:1];
+    d2_dead_down <= cost_down[18:1];
   end
 
   // Drop a decision still in flight at a frame start, so that it cannot set
@@ -308,8 +314,8 @@ module pqr_rate_control (
   logic       above;
   logic       below;
 
-  assign above = d2_err > $signed({12'b0, d2_dead});
-  assign below = d2_err < -$signed({12'b0, d2_dead});
+  assign above = d2_err > $signed({12'b0, d2_dead_up});
+  assign below = d2_err < -$signed({12'b0, d2_dead_down});
 
   always_comb begin
     next_limit = d2_limit;

@@ -38,6 +38,7 @@ module pqr_regfile #(
   output logic        apply_pending,
   input  logic        apply_taken,
   input  logic        busy,
+  input  logic        closed,
   input  logic [5:0]  count_missing,
   output logic [5:0]  missing_clear,
   input  logic [15:0] count_drops,
@@ -76,7 +77,7 @@ module pqr_regfile #(
                                      cfg_omega, 1'b0, cfg_p};
       LIMIT:       register_value = {23'b0, cfg_rate_enable, 3'b0, cfg_limit};
       TARGET:      register_value = {20'b0, cfg_target};
-      STATUS:      register_value = {18'b0, count_missing, 6'b0, apply_pending | apply_waiting, busy};
+      STATUS:      register_value = {18'b0, count_missing, 5'b0, closed, apply_pending | apply_waiting, busy};
       COUNT_DROPS: register_value = {16'b0, count_drops};
       SOF_ERRORS:  register_value = {16'b0, sof_errors};
       FRAMES:      register_value = {16'b0, frames};

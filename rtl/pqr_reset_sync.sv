@@ -1,4 +1,4 @@
-// Two-flop reset synchronizer, bypassed in test mode
+// Two-flop reset synchronizer for assertion and release, bypassed in test mode
 module pqr_reset_sync (
   input  logic clk,
   input  logic reset_n_in,
@@ -9,14 +9,12 @@ module pqr_reset_sync (
   logic first_stage;
   logic second_stage;
 
-  always_ff @(posedge clk or negedge reset_n_in) begin
-    if (!reset_n_in) begin
-      first_stage  <= 1'b0;
-      second_stage <= 1'b0;
-    end else begin
-      first_stage  <= 1'b1;
-      second_stage <= first_stage;
-    end
+  // Both edges pass through the two flops, so the domain's clears start and end just after a
+  // clock edge and reach the other domains and the ports as timed paths. The clock must run
+  // while the reset input is low.
+  always_ff @(posedge clk) begin
+    first_stage  <= reset_n_in;
+    second_stage <= first_stage;
   end
 
   // Hand the raw reset straight through in test mode so the tester controls it
