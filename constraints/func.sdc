@@ -104,9 +104,30 @@ set_input_delay {*}$bypass_clock -min 0.0 $bypass_in
 set_output_delay {*}$bypass_clock -max 7.2 $bypass_out
 set_output_delay {*}$bypass_clock -min 0.0 $bypass_out
 
+# scan ports
+# With scan_en at 0 every scan_in reaches only deselected scan mux inputs,
+# and scan_out shows the last flop of each chain. Each port gets its chain's
+# clock and the budget of the other ports on that clock, so the functional
+# mode has no unconstrained port.
+set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core_clock -max 5.0 $scan_core_in
+set_input_delay {*}$core_clock -min 0.0 $scan_core_in
+set_output_delay {*}$core_clock -max 5.0 $scan_core_out
+set_output_delay {*}$core_clock -min 0.0 $scan_core_out
+set_input_delay {*}$lite_clock -max 12.5 [get_ports {scan_in[8]}]
+set_input_delay {*}$lite_clock -min 0.0 [get_ports {scan_in[8]}]
+set_output_delay {*}$lite_clock -max 12.5 [get_ports {scan_out[8]}]
+set_output_delay {*}$lite_clock -min 0.0 [get_ports {scan_out[8]}]
+set_input_delay {*}$bypass_clock -max 7.2 [get_ports {scan_in[9]}]
+set_input_delay {*}$bypass_clock -min 0.0 [get_ports {scan_in[9]}]
+set_output_delay {*}$bypass_clock -max 7.2 [get_ports {scan_out[9]}]
+set_output_delay {*}$bypass_clock -min 0.0 [get_ports {scan_out[9]}]
+
 # resets
-# Each reset is asynchronous to the block and reaches only the first two flops
-# of its synchronizer. The bound keeps the wire from the pin short.
+# Each reset input is asynchronous to the block and reaches only the D pin of
+# its synchronizer's first flop, for assertion and release alike. The bound
+# keeps the wire from the pin short.
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports {rst_n lite_rst_n bypass_rst_n}]
-# Reset assertion is asynchronous, so there is no hold relation to check.
+# The input has no clock, so there is no hold relation to check at that flop.
 set_false_path -hold -from [get_ports {rst_n lite_rst_n bypass_rst_n}]

@@ -8,6 +8,13 @@ was worked through with a concrete case, and the plan was corrected. The last
 column names the test or run that covers the finding and its state at the
 commit that the README names.
 
+A second reading of the plan against the requirements, after the RTL was
+frozen, raised five more cases (R13 to R17). Each was turned into a directed
+test or check and run on the design as it stood. R13, R14 and R17 were faults
+and were fixed in the plan, the model and the RTL. R16 was behaviour that the
+plan left open, now settled there. R15 was already handled by the SRAM
+wrapper, and its directed test passes.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 8 30 25
@@ -127,3 +134,62 @@ commit that the README names.
        changed frame waits for the pipeline to drain.
      - Bench run ``test=frames`` (writes during a frame, apply, back-to-back
        frames with and without a change, compared with the model).
+   * - R13
+     - After a core reset in line 0, the DMA's first beat of the cut frame,
+       with tuser, waits at s_prevline, and the coder holds a count tagged
+       0. The new frame takes both as its own, so its neighbours are
+       shifted and it cannot be decoded.
+     - high
+     - The block is closed after every core reset: no sample is taken, and
+       every previous-line beat and count word is dropped, until an apply
+       requested after the reset. Software flushes the DMA and the coder
+       first. STATUS.closed shows the state.
+     - Bench run ``test=closed``.
+   * - R14
+     - lite_rst_n falls 0.1 ns before the clk edge that copies the staging
+       registers into the shadow: some bits are copied as programmed and
+       some as reset values. rst_n likewise changes m_index, m_recon and
+       the status in mid-cycle under partners that keep running.
+     - high
+     - Every reset input is synchronized for assertion as well as release,
+       so each clear starts just after an edge of its own clock; the clear
+       paths are timed by an own check with the clear arcs enabled.
+     - Bench run ``test=resets`` (resets at odd times, an output-edge
+       monitor in every run); ``scripts/check_reset_paths.tcl`` in the
+       placed checks, which fails on a copy with the old asynchronous
+       assertion.
+   * - R15
+     - Slot A enters E1 at edge 1 and edge 2 is stalled. A macro fed from
+       the E0 address samples slot B at edge 2, so the capture at edge 3
+       loads B's word for A, and A writes B's weights back to its own
+       address.
+     - high
+     - None needed: the wrapper feeds the macro the held address during a
+       stall (the fix of R1). The plan's memory rule now walks through this
+       sequence.
+     - Bench run ``test=stall_pattern`` (a stall after every advance at
+       varied phases, every word compared). With the macro fed from the E0
+       address in a scratch copy, runs ``test=rate``, ``test=stalls`` and
+       ``test=resets`` fail.
+   * - R16
+     - Ns = 160, Nz = 80 applied, frames running, then rst_n alone: the
+       shadow returns to its reset values and nothing reloads it, so the
+       next frame runs on a geometry nobody programmed. After lite_rst_n
+       alone it is open which configuration the next frame uses.
+     - medium
+     - After a core reset the sample port stays closed until an apply,
+       which reloads the shadow from the staging registers that kept the
+       programmed values. After a lite reset the core keeps its shadow until
+       the next apply.
+     - Bench runs ``test=closed`` and ``test=resets``.
+   * - R17
+     - Target 4.0 bits, a line costing 5.0 bits a sample at m = 0: +1.0 is
+       over half of the 1.56-bit step, so m = 1; the line then costs 3.44,
+       and -0.56 is over half of the 0.75-bit step from 1 to 2, so m = 0
+       again, on every line.
+     - medium
+     - The dead band's lower side at m is half the cost of the step from
+       m - 1 to m, its upper side half the step from m to m + 1.
+     - Model unit tests (the example above alternated under the old law);
+       bench run ``test=rate`` with case rate_hold, whose limits alternate
+       under the old law.

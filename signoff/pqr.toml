@@ -37,7 +37,7 @@ output_ns = [0.0, 25.0]
 scheme = "reset"
 from = ["rst_n", "lite_rst_n", "bypass_rst_n"]
 modes = ["func"]
-reason = "Each domain's reset asserts asynchronously and is released through its own two-flop synchronizer."
+reason = "Each reset input passes through its own domain's two-flop synchronizer, for assertion and release."
 
 [[crossing]]
 scheme = "static"
