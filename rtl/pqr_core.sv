@@ -111,7 +111,7 @@ module pqr_core
   assign sample_push = s_sample_tvalid & s_sample_tready;
   assign beat_push = s_prevline_tvalid & s_prevline_tready;
 
-  pqr_fifo #(.WIDTH(18), .DEPTH(2), .ALMOST_FULL(1)) u_sample_fifo (
+  pqr_fifo #(.WIDTH(18), .DEPTH(2), .ALMOST_FULL(1), .FLAG_BITS(2)) u_sample_fifo (
     .clk(clk),
     .rst_n(rst_n),
     .push(sample_push),
@@ -123,7 +123,7 @@ module pqr_core
     .almost_full(sample_almost_full)
   );
 
-  pqr_fifo #(.WIDTH(17), .DEPTH(2), .ALMOST_FULL(1)) u_beat_fifo (
+  pqr_fifo #(.WIDTH(17), .DEPTH(2), .ALMOST_FULL(1), .FLAG_BITS(1)) u_beat_fifo (
     .clk(clk),
     .rst_n(rst_n),
     .push(beat_push),
@@ -145,7 +145,7 @@ module pqr_core
   assign advance = !index_almost_full & !recon_almost_full;
   assign output_push = advance & l7_valid;
 
-  pqr_fifo #(.WIDTH(26), .DEPTH(2), .ALMOST_FULL(2)) u_index_fifo (
+  pqr_fifo #(.WIDTH(26), .DEPTH(2), .ALMOST_FULL(2), .FLAG_BITS(2)) u_index_fifo (
     .clk(clk),
     .rst_n(rst_n),
     .push(output_push),
@@ -157,7 +157,7 @@ module pqr_core
     .almost_full(index_almost_full)
   );
 
-  pqr_fifo #(.WIDTH(17), .DEPTH(2), .ALMOST_FULL(2)) u_recon_fifo (
+  pqr_fifo #(.WIDTH(17), .DEPTH(2), .ALMOST_FULL(2), .FLAG_BITS(1)) u_recon_fifo (
     .clk(clk),
     .rst_n(rst_n),
     .push(output_push),

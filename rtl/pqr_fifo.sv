@@ -6,7 +6,8 @@
 module pqr_fifo #(
   parameter int WIDTH       = 16,
   parameter int DEPTH       = 4,
-  parameter int ALMOST_FULL = 2
+  parameter int ALMOST_FULL = 2,
+  parameter int FLAG_BITS   = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -40,12 +41,23 @@ module pqr_fifo #(
   assign head_from_ring = pop && !ring_empty;
 
   // Head register
-  // It is reset so that an output port's sideband bits (tuser, tlast) are
-  // never unknown while tvalid is low.
+  // Only the top FLAG_BITS (tuser, tlast) are reset, so that a port's sideband
+  // is never unknown while tvalid is low. The data bits keep their value
+  // through a reset, which leaves no clear path from the reset tree to a data
+  // output port.
+  logic [WIDTH-1:0] head_next;
+  logic             head_load;
+
+  assign head_load = push_to_head || head_from_ring;
+  assign head_next = push_to_head ? push_data : ring[read_pointer];
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) pop_data <= '0;
-    else if (push_to_head) pop_data <= push_data;
-    else if (head_from_ring) pop_data <= ring[read_pointer];
+    if (!rst_n) pop_data[WIDTH-1 -: FLAG_BITS] <= '0;
+    else if (head_load) pop_data[WIDTH-1 -: FLAG_BITS] <= head_next[WIDTH-1 -: FLAG_BITS];
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) pop_data[WIDTH-FLAG_BITS-1:0] <= head_next[WIDTH-FLAG_BITS-1:0];
   end
 
   // Ring
