@@ -41,6 +41,9 @@ check:
 	cd $(ROOT) && openroad -python -exit -no_init $(ROOT)/scripts/check_floorplan.py \
 		--odb $(RESULTS)/3_place.odb --plan $(PLAN) | tee $(CHECKS)/floorplan.log
 	grep -q "meets the floorplan" $(CHECKS)/floorplan.log
+	cd $(ROOT) && PQR_ROOT=$(ROOT) PQR_ODB=$(RESULTS)/3_place.odb PQR_MODE=func \
+		$(OPENROAD) -log $(CHECKS)/reset_paths.log scripts/check_reset_paths.tcl
+	grep -q "reset paths: PASS" $(CHECKS)/reset_paths.log
 
 # Each check must fail on its bad case, with the expected reasons.
 check-bad:
@@ -57,7 +60,12 @@ check-bad:
 	grep -q "FAIL (func): check_setup finds" $(CHECKS)/bad_placed.log
 	grep -q "overlap" $(CHECKS)/bad_placed.log
 	grep -q "supply pins are unconnected" $(CHECKS)/bad_placed.log
-	@echo "check-bad: both checks fail on their bad cases"
+	cd $(ROOT) && PQR_ODB=$(RESULTS)/3_place.odb PQR_OUT=$(CHECKS) \
+		$(OPENROAD) -log $(CHECKS)/bad_reset_make.log scripts/make_bad_reset.tcl
+	cd $(ROOT) && ! PQR_ROOT=$(ROOT) PQR_ODB=$(CHECKS)/bad_reset.odb PQR_MODE=func \
+		$(OPENROAD) -log $(CHECKS)/bad_reset.log scripts/check_reset_paths.tcl
+	grep -q "FAIL (func): rst_n reaches [0-9]* pins besides .* ([1-9][0-9]* clear or preset" $(CHECKS)/bad_reset.log
+	@echo "check-bad: every check fails on its bad cases"
 
 clean:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(PLAN) $(CHECKS)

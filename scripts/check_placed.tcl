@@ -37,6 +37,7 @@ utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set setup_log [utl::teeStringEnd]
 set open_scan 0
+set bounded 0
 set findings {}
 foreach line [split $setup_log "\n"] {
     set pin [string trim $line]
@@ -47,9 +48,21 @@ foreach line [split $setup_log "\n"] {
             continue
         }
     }
-    if {$pin ne "" && ![regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $pin]} {
-        lappend findings $pin
+    if {$pin eq "" || [regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $pin]} {
+        continue
     }
+    # An asynchronous input (the reset synchronizers' first stages) has no
+    # clock, and set_max_delay alone bounds its path.
+    if {[llength [get_pins -quiet $pin]]} {
+        utl::teeStringBegin
+        report_checks -to [get_pins $pin] -format end
+        set bound_log [utl::teeStringEnd]
+        if {[regexp {max_delay/setup} $bound_log] && [regexp {\(MET\)} $bound_log]} {
+            incr bounded
+            continue
+        }
+    }
+    lappend findings $pin
 }
 if {[llength $findings]} {
     lappend failures "check_setup finds [llength $findings] unconstrained or unclocked pins, [lindex $findings 0] first"
@@ -124,4 +137,4 @@ if {[llength $failures]} {
     }
     exit 1
 }
-puts "PASS ($mode): constraints, [llength $macros] macros and supplies ($open_scan scan data pins open)"
+puts "PASS ($mode): constraints, [llength $macros] macros and supplies ($open_scan scan data pins open, $bounded asynchronous inputs bounded by set_max_delay alone)"
