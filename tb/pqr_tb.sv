@@ -30,8 +30,14 @@ module pqr_tb;
   localparam logic [31:0] GEOMETRY_RESET = 32'h0000_50A0;
   localparam logic [31:0] PREDICTOR_RESET = 32'h0603_1FD0;
   localparam logic [31:0] TARGET_RESET = 32'h0000_0080;
+  localparam logic [31:0] STATUS_CLOSED = 32'h0000_0004;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
+  // The block never answers DECERR, so the master marks accesses cut by a lite reset with it
+  localparam logic [1:0] CUT = 2'b11;
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  int p_max = 3;
 
   function automatic logic [31:0] predictor(int p, int omega, int nu_min, int nu_max, int exponent);
     return {4'd0, 4'(exponent), 3'd0, 5'(nu_max), 3'd0, 5'(nu_min), 4'(omega), 1'b0, 3'(p)};
@@ -155,7 +161,6 @@ module pqr_tb;
   int frame_beat_base [FRAMES_MAX];
   int frame_count_base [FRAMES_MAX];
   bit frame_full_rate [FRAMES_MAX];
-  bit frame_data_known [FRAMES_MAX];
   longint frame_first_taken [FRAMES_MAX];
   longint frame_last_taken [FRAMES_MAX];
   int frame_index_errors [FRAMES_MAX];
@@ -170,6 +175,9 @@ module pqr_tb;
   int frame_idle_cycles [FRAMES_MAX];
   int frame_first_idle [FRAMES_MAX];
   longint frame_previous_taken [FRAMES_MAX];
+  longint frame_first_index [FRAMES_MAX];
+  int frame_input_waits [FRAMES_MAX];
+  logic [25:0] frame_index_mask [FRAMES_MAX];
   logic [31:0] frame_config [FRAMES_MAX][16];
   int frame_total = 0;
 
@@ -185,7 +193,7 @@ module pqr_tb;
   logic [31:0] count_entry [DEPTH];
   longint recon_cycle [DEPTH];
 
-  int source_head = 0, source_tail = 0, source_release = 0, source_restart = -1;
+  int source_head = 0, source_tail = 0, source_release = 0;
   int beat_head = 0, beat_tail = 0, beat_release = 0;
   int index_head = 0, index_tail = 0;
   int recon_head = 0, recon_tail = 0;
@@ -226,30 +234,17 @@ module pqr_tb;
     return $sformatf("line %0d column %0d band %0d stripe %0d", line, column, band, stripe);
   endfunction
 
-  // Core reset monitor
-  int core_reset_edges = 0;
-  int core_awake_edges = 0;
-
-  task automatic check_core_reset();
-    if (!rst_n) begin
-      core_awake_edges = 0;
-      if (core_reset_edges >= 2 && (s_sample_tready || s_prevline_tready || s_count_tready || m_index_tvalid || m_recon_tvalid))
-        fail($sformatf("core handshake outputs in reset: s_sample_tready %b s_prevline_tready %b s_count_tready %b m_index_tvalid %b m_recon_tvalid %b",
-                       s_sample_tready, s_prevline_tready, s_count_tready, m_index_tvalid, m_recon_tvalid));
-      if (core_reset_edges < 1000) core_reset_edges++;
-    end else begin
-      core_reset_edges = 0;
-      // The synchronizer releases after the second edge, so a registered tready is first seen high at the fourth.
-      if (core_awake_edges >= 3 && !s_count_tready) fail($sformatf("s_count_tready low at edge %0d after the core reset was released", core_awake_edges + 1));
-      if (core_awake_edges < 1000) core_awake_edges++;
-    end
-  endtask
+  // Source holds and stale traffic
+  longint source_hold_until = 0, beat_hold_until = 0, coder_hold_until = 0;
+  bit source_drop = 0;
+  int stale_beats = 0, stale_beats_taken = 0;
+  bit stale_first_tuser = 0;
 
   // Sample source and payload DMA
   function automatic bit beat_available(int number);
     logic [31:0] entry = beat_entry[number];
     int word = int'(entry[17:0]);
-    if (number >= beat_release) return 0;
+    if (number >= beat_release || cycle < beat_hold_until) return 0;
     if (entry[19]) return 1;
     return recon_head > word && cycle >= recon_cycle[word] + dma_latency;
   endfunction
@@ -261,8 +256,8 @@ module pqr_tb;
   endfunction
 
   task automatic serve_inputs();
-    bit sample_taken = s_sample_tvalid && s_sample_tready && rst_n;
-    bit beat_taken = s_prevline_tvalid && s_prevline_tready && rst_n;
+    bit sample_taken = s_sample_tvalid && s_sample_tready && cycle >= 3;
+    bit beat_taken = s_prevline_tvalid && s_prevline_tready && cycle >= 3;
     logic [31:0] entry;
     int frame, number, beat_number, beat_frame;
 
@@ -272,6 +267,12 @@ module pqr_tb;
       beat_frame = int'(beat_entry[beat_head][31:26]);
       frame_beats_taken[beat_frame]++;
     end
+    if (beat_taken && beat_entry[beat_head][19]) begin
+      if (stale_beats_taken == 0) stale_first_tuser = beat_entry[beat_head][18];
+      stale_beats_taken++;
+    end
+    if (s_sample_tvalid && !s_sample_tready && cycle >= 3 && !source_entry[source_head][18])
+      frame_input_waits[int'(source_entry[source_head][31:26])]++;
     if (sample_taken) begin
       entry = source_entry[source_head];
       if (!entry[18]) begin
@@ -304,14 +305,11 @@ module pqr_tb;
     if (beat_taken) beat_head++;
 
     // Next sample
-    if (source_restart >= 0) begin
-      source_head = source_restart;
-      source_restart = -1;
+    if (source_drop) begin
       s_sample_tvalid <= 0;
-      sample_taken = 1;
-    end
-    if (!s_sample_tvalid || sample_taken) begin
-      if (source_head < source_release && !stalled(SAMPLE)) begin
+      source_drop = 0;
+    end else if (!s_sample_tvalid || sample_taken) begin
+      if (source_head < source_release && cycle >= source_hold_until && !stalled(SAMPLE)) begin
         entry = source_entry[source_head];
         s_sample_tvalid <= 1;
         s_sample_tdata <= entry[15:0];
@@ -397,7 +395,7 @@ module pqr_tb;
 
   task automatic serve_coder();
     int best;
-    if (s_count_tvalid && s_count_tready && rst_n) begin
+    if (s_count_tvalid && s_count_tready && cycle >= 3) begin
       count_words_taken++;
       if (flood_on_port) begin
         flood_taken++;
@@ -414,7 +412,7 @@ module pqr_tb;
     end
     if (coder_slot < 0 && !flood_on_port) begin
       best = -1;
-      for (int slot = 0; slot < pending_size; slot++)
+      for (int slot = 0; slot < pending_size && cycle >= coder_hold_until; slot++)
         if (pending_used[slot] && pending_due[slot] <= cycle && (best < 0 || pending_due[slot] < pending_due[best])) best = slot;
       if (best >= 0) begin
         coder_slot = best;
@@ -462,54 +460,162 @@ module pqr_tb;
     else errors++;
   endfunction
 
+  // Sink ready patterns
+  int ready_gap [2] = '{0, 0};
+  int gap_left [2] = '{0, 0};
+  logic [15:0] ready_pattern [2] = '{16'h0, 16'h0};
+  int pattern_length [2] = '{0, 0};
+
+  function automatic void set_sink_patterns(int index_gap, logic [15:0] index_pattern, int index_length,
+                                            int recon_gap, logic [15:0] recon_pattern, int recon_length);
+    ready_gap = '{index_gap, recon_gap};
+    ready_pattern = '{index_pattern, recon_pattern};
+    pattern_length = '{index_length, recon_length};
+    gap_left = '{0, 0};
+  endfunction
+
+  function automatic bit sink_ready(int sink, bit transfer);
+    if (transfer) gap_left[sink] = ready_gap[sink];
+    if (gap_left[sink] > 0) begin
+      gap_left[sink]--;
+      return 0;
+    end
+    if (pattern_length[sink] > 0) return ready_pattern[sink][int'(cycle % pattern_length[sink])];
+    return !stalled(INDEX + sink);
+  endfunction
+
   task automatic serve_outputs();
     logic [25:0] index_seen = {m_index_tlast, m_index_tuser, m_index_tdata};
     logic [16:0] recon_seen = {m_recon_tuser, m_recon_tdata};
+    bit index_transfer = m_index_tvalid && m_index_tready && cycle >= 3;
+    bit recon_transfer = m_recon_tvalid && m_recon_tready && cycle >= 3;
     logic [31:0] expected;
+    logic [25:0] mask;
     int frame;
 
     // Words held until taken
-    if (rst_n && index_hold && !(m_index_tvalid && index_seen == index_held))
+    if (index_hold && !(m_index_tvalid && index_seen == index_held))
       fail($sformatf("m_index dropped or changed word %h before it was taken", index_held));
-    if (rst_n && recon_hold && !(m_recon_tvalid && recon_seen == recon_held))
+    if (recon_hold && !(m_recon_tvalid && recon_seen == recon_held))
       fail($sformatf("m_recon dropped or changed word %h before it was taken", recon_held));
-    index_hold = rst_n && m_index_tvalid && !m_index_tready;
+    index_hold = cycle >= 3 && m_index_tvalid && !m_index_tready;
     index_held = index_seen;
-    recon_hold = rst_n && m_recon_tvalid && !m_recon_tready;
+    recon_hold = cycle >= 3 && m_recon_tvalid && !m_recon_tready;
     recon_held = recon_seen;
 
     // m_index
-    if (rst_n && m_index_tvalid) begin
+    if (cycle >= 3 && m_index_tvalid) begin
       if (index_head >= index_tail) begin
         fail($sformatf("m_index offers word %h with none expected", m_index_tdata));
-      end else if (m_index_tready) begin
+      end else begin
         expected = index_expect[index_head];
         frame = int'(expected[31:26]);
-        if (frame_data_known[frame] ? index_seen != expected[25:0] : index_seen[25:24] != expected[25:24])
-          index_mismatch(frame, index_head - frame_index_base[frame], expected[25:0], index_seen);
-        index_compared++;
-        coder_index_event(index_head);
-        index_head++;
+        if (index_head == frame_index_base[frame] && frame_first_index[frame] == 0) frame_first_index[frame] = cycle;
+        if (index_transfer) begin
+          mask = frame_index_mask[frame];
+          if ((index_seen & mask) != (expected[25:0] & mask))
+            index_mismatch(frame, index_head - frame_index_base[frame], expected[25:0], index_seen);
+          index_compared++;
+          coder_index_event(index_head);
+          index_head++;
+        end
       end
     end
 
     // m_recon
-    if (rst_n && m_recon_tvalid) begin
+    if (cycle >= 3 && m_recon_tvalid) begin
       if (recon_head >= recon_tail) begin
         fail($sformatf("m_recon offers word %h with none expected", m_recon_tdata));
-      end else if (m_recon_tready) begin
+      end else if (recon_transfer) begin
         expected = recon_expect[recon_head];
         frame = int'(expected[31:26]);
-        if (frame_data_known[frame] ? recon_seen != expected[16:0] : recon_seen[16] != expected[16])
-          recon_mismatch(frame, recon_head - frame_recon_base[frame], expected[16:0], recon_seen);
+        if (recon_seen != expected[16:0]) recon_mismatch(frame, recon_head - frame_recon_base[frame], expected[16:0], recon_seen);
         recon_compared++;
         recon_cycle[recon_head] = cycle;
         recon_head++;
       end
     end
 
-    m_index_tready <= !stalled(INDEX);
-    m_recon_tready <= !stalled(RECON);
+    m_index_tready <= sink_ready(0, index_transfer);
+    m_recon_tready <= sink_ready(1, recon_transfer);
+  endtask
+
+  // Core reset and the closed state
+  // The values sampled at an edge were made at the edge before. They are reset values if rst_n was
+  // low two or three edges back: the domain enters reset just after its second edge with rst_n low,
+  // and the clear still holds the flops at the edge after the synchronizer lets go.
+  logic [3:0] core_reset_history = '0;
+  bit core_in_reset = 1;
+  bit core_cut_done = 0;
+  bit core_closed = 0;
+  longint open_cycle = -1;
+  int closed_offered = 0;
+  int stale_beat_limit = 6;
+
+  // The cut frame is lost. The DMA keeps the beats whose words had left the block, the coder keeps
+  // its words, and both go on offering them.
+  function automatic void cut_core_traffic();
+    logic [31:0] entry;
+    int kept = 0;
+    core_closed = 1;
+    open_cycle = -1;
+    closed_offered = 0;
+    stale_taken = 0;
+    stale_beats_taken = 0;
+    stale_first_tuser = 0;
+    index_tail = index_head;
+    recon_tail = recon_head;
+    index_hold = 0;
+    recon_hold = 0;
+    source_tail = source_head;
+    source_release = source_head;
+    if (s_sample_tvalid) source_drop = 1;
+    while (beat_head + kept < beat_tail && kept < stale_beat_limit) begin
+      entry = beat_entry[beat_head + kept];
+      if (!entry[19] && recon_head <= int'(entry[17:0])) break;
+      if (!entry[19]) beat_entry[beat_head + kept] = {entry[31:26], 6'd0, 1'b1, entry[18], 2'b00, recon_expect[entry[17:0]][15:0]};
+      kept++;
+    end
+    beat_tail = beat_head + kept;
+    beat_release = beat_tail;
+    stale_beats = kept;
+    for (int slot = 0; slot < pending_size; slot++) begin
+      if (pending_used[slot]) begin
+        pending_stale[slot] = 1;
+        pending_deadline[slot] = -1;
+      end
+    end
+  endfunction
+
+  task automatic check_core_reset();
+    core_reset_history = {core_reset_history[2:0], rst_n};
+    core_in_reset = !core_reset_history[2] || !core_reset_history[3];
+    if (cycle < 3) return;
+    if (core_in_reset) begin
+      if (s_sample_tready || s_prevline_tready || s_count_tready || m_index_tvalid || m_recon_tvalid)
+        fail($sformatf("core handshake outputs in reset: s_sample_tready %b s_prevline_tready %b s_count_tready %b m_index_tvalid %b m_recon_tvalid %b",
+                       s_sample_tready, s_prevline_tready, s_count_tready, m_index_tvalid, m_recon_tvalid));
+      if (!core_cut_done) cut_core_traffic();
+      core_cut_done = 1;
+      return;
+    end
+    if (core_cut_done && !s_prevline_tready)
+      fail("s_prevline_tready not high at the third edge after the core reset was released");
+    core_cut_done = 0;
+    if (!s_count_tready) fail("s_count_tready low with the core out of reset");
+
+    // Closed until the edge after an apply becomes visible
+    if (core_closed && open_cycle >= 0 && cycle == open_cycle + 1) begin
+      if (!s_sample_tready) fail($sformatf("s_sample_tready still low at the clk edge after the apply became visible (cycle %0d)", open_cycle));
+      core_closed = 0;
+      open_cycle = -1;
+    end else if (core_closed) begin
+      if (s_sample_tready) begin
+        fail("s_sample_tready high while the core is closed");
+        core_closed = 0;
+      end
+      if (s_sample_tvalid) closed_offered++;
+    end
   endtask
 
   longint watchdog_cycles = 400000;
@@ -528,40 +634,30 @@ module pqr_tb;
   end
 
   // Bypass traffic and check
+  // A word leaves two edges after it was sampled. Its valid bit is lost if the domain was in reset
+  // at either edge, that is if bypass_rst_n was low at any of the three edges before this one.
   logic [127:0] bypass_history_data [2];
   bit bypass_history_valid [2] = '{0, 0};
-  bit bypass_history_live [2] = '{0, 0};
-  int bypass_reset_edges = 0;
-  int bypass_awake_edges = 0;
+  logic [4:0] bypass_reset_history = '0;
+  longint bypass_edges = 0;
   int bypass_rate = 700;
   int bypass_compared = 0;
 
   always @(posedge bypass_clk) begin
-    if (!bypass_rst_n) begin
-      bypass_awake_edges = 0;
-      bypass_history_live = '{0, 0};
-      if (bypass_reset_edges >= 2 && bypass_out_valid) fail("bypass_out_valid high in reset");
-      if (bypass_reset_edges < 1000) bypass_reset_edges++;
-    end else begin
-      bypass_reset_edges = 0;
-      if (bypass_history_live[1]) begin
-        bypass_compared++;
-        if (bypass_out_valid != bypass_history_valid[1] || bypass_out_data != bypass_history_data[1]) begin
-          fail($sformatf("bypass out valid %b data %h, expected valid %b data %h", bypass_out_valid, bypass_out_data,
-                         bypass_history_valid[1], bypass_history_data[1]));
-        end
-      end else if (bypass_out_valid) begin
-        fail("bypass_out_valid high before a word can have passed both stages after reset");
-      end
-      bypass_history_live[1] = bypass_history_live[0];
-      bypass_history_valid[1] = bypass_history_valid[0];
-      bypass_history_data[1] = bypass_history_data[0];
-      // The synchronizer releases after two edges, so the third one loads the first stage.
-      bypass_history_live[0] = bypass_awake_edges >= 2;
-      bypass_history_valid[0] = bypass_in_valid;
-      bypass_history_data[0] = bypass_in_data;
-      if (bypass_awake_edges < 1000) bypass_awake_edges++;
+    bit expected_valid;
+    bypass_edges++;
+    bypass_reset_history = {bypass_reset_history[3:0], bypass_rst_n};
+    if (bypass_edges >= 5) begin
+      expected_valid = &bypass_reset_history[4:2] && bypass_history_valid[1];
+      bypass_compared++;
+      if (bypass_out_valid != expected_valid || bypass_out_data != bypass_history_data[1])
+        fail($sformatf("bypass out valid %b data %h, expected valid %b data %h (bypass_rst_n at the last edges %b)", bypass_out_valid,
+                       bypass_out_data, expected_valid, bypass_history_data[1], bypass_reset_history));
     end
+    bypass_history_valid[1] = bypass_history_valid[0];
+    bypass_history_data[1] = bypass_history_data[0];
+    bypass_history_valid[0] = bypass_in_valid;
+    bypass_history_data[0] = bypass_in_data;
     if (bypass_rate > 0) begin
       bypass_in_valid <= pick(1000) < bypass_rate;
       bypass_in_data <= {next_random(), next_random(), next_random(), next_random()};
@@ -572,21 +668,25 @@ module pqr_tb;
 
   // AXI4-Lite monitor
   longint lite_edges = 0;
-  int lite_reset_edges = 0;
+  logic [3:0] lite_reset_history = '0;
+  bit lite_in_reset = 1;
+  bit lite_was_reset = 0;
   int aw_count = 0, w_count = 0, b_count = 0, ar_count = 0, r_count = 0;
   bit b_hold = 0, r_hold = 0;
   logic [1:0] b_held = '0;
   logic [33:0] r_held = '0;
   longint write_edge = 0, read_edge = 0, response_edge = 0;
 
-  always @(posedge lite_clk) begin
+  task automatic check_lite();
     int complete;
     lite_edges++;
-    if (!lite_rst_n) begin
-      if (lite_reset_edges >= 2 && (s_lite_awready || s_lite_wready || s_lite_arready || s_lite_bvalid || s_lite_rvalid))
+    lite_reset_history = {lite_reset_history[2:0], lite_rst_n};
+    lite_in_reset = !lite_reset_history[2] || !lite_reset_history[3];
+    if (lite_edges < 3) return;
+    if (lite_in_reset) begin
+      if (s_lite_awready || s_lite_wready || s_lite_arready || s_lite_bvalid || s_lite_rvalid)
         fail($sformatf("AXI4-Lite outputs in reset: awready %b wready %b arready %b bvalid %b rvalid %b",
                        s_lite_awready, s_lite_wready, s_lite_arready, s_lite_bvalid, s_lite_rvalid));
-      if (lite_reset_edges < 1000) lite_reset_edges++;
       aw_count = 0;
       w_count = 0;
       b_count = 0;
@@ -594,38 +694,42 @@ module pqr_tb;
       r_count = 0;
       b_hold = 0;
       r_hold = 0;
-    end else begin
-      lite_reset_edges = 0;
-      complete = aw_count < w_count ? aw_count : w_count;
-
-      // Responses only for accepted requests, held until taken
-      if (s_lite_bvalid && b_count >= complete) fail("AXI4-Lite bvalid without a write that holds both AW and W");
-      if (s_lite_rvalid && r_count >= ar_count) fail("AXI4-Lite rvalid without a read address");
-      if (b_hold && !(s_lite_bvalid && s_lite_bresp == b_held)) fail("AXI4-Lite write response dropped or changed before it was taken");
-      if (r_hold && !(s_lite_rvalid && {s_lite_rresp, s_lite_rdata} == r_held)) fail("AXI4-Lite read response dropped or changed before it was taken");
-
-      // No new AW or W before the previous response is taken
-      if (s_lite_awvalid && s_lite_awready && aw_count > b_count) fail("AXI4-Lite took a new AW before the write response was taken");
-      if (s_lite_wvalid && s_lite_wready && w_count > b_count) fail("AXI4-Lite took a new W before the write response was taken");
-
-      if (s_lite_awvalid && s_lite_awready) aw_count++;
-      if (s_lite_wvalid && s_lite_wready) w_count++;
-      if (s_lite_arvalid && s_lite_arready) begin
-        ar_count++;
-        read_edge = lite_edges;
-      end
-      if ((aw_count < w_count ? aw_count : w_count) > complete) write_edge = lite_edges;
-      if (s_lite_bvalid && s_lite_bready) begin
-        b_count++;
-        response_edge = lite_edges;
-      end
-      if (s_lite_rvalid && s_lite_rready) r_count++;
-      b_hold = s_lite_bvalid && !s_lite_bready;
-      b_held = s_lite_bresp;
-      r_hold = s_lite_rvalid && !s_lite_rready;
-      r_held = {s_lite_rresp, s_lite_rdata};
+      lite_was_reset = 1;
+      return;
     end
-  end
+    if (lite_was_reset && !(s_lite_awready && s_lite_wready && s_lite_arready))
+      fail($sformatf("AXI4-Lite ready outputs not high at the third edge after the release: awready %b wready %b arready %b",
+                     s_lite_awready, s_lite_wready, s_lite_arready));
+    lite_was_reset = 0;
+    complete = aw_count < w_count ? aw_count : w_count;
+
+    // Responses only for accepted requests, held until taken
+    if (s_lite_bvalid && b_count >= complete) fail("AXI4-Lite bvalid without a write that holds both AW and W");
+    if (s_lite_rvalid && r_count >= ar_count) fail("AXI4-Lite rvalid without a read address");
+    if (b_hold && !(s_lite_bvalid && s_lite_bresp == b_held)) fail("AXI4-Lite write response dropped or changed before it was taken");
+    if (r_hold && !(s_lite_rvalid && {s_lite_rresp, s_lite_rdata} == r_held)) fail("AXI4-Lite read response dropped or changed before it was taken");
+
+    // No new AW or W before the previous response is taken
+    if (s_lite_awvalid && s_lite_awready && aw_count > b_count) fail("AXI4-Lite took a new AW before the write response was taken");
+    if (s_lite_wvalid && s_lite_wready && w_count > b_count) fail("AXI4-Lite took a new W before the write response was taken");
+
+    if (s_lite_awvalid && s_lite_awready) aw_count++;
+    if (s_lite_wvalid && s_lite_wready) w_count++;
+    if (s_lite_arvalid && s_lite_arready) begin
+      ar_count++;
+      read_edge = lite_edges;
+    end
+    if ((aw_count < w_count ? aw_count : w_count) > complete) write_edge = lite_edges;
+    if (s_lite_bvalid && s_lite_bready) begin
+      b_count++;
+      response_edge = lite_edges;
+    end
+    if (s_lite_rvalid && s_lite_rready) r_count++;
+    b_hold = s_lite_bvalid && !s_lite_bready;
+    b_held = s_lite_bresp;
+    r_hold = s_lite_rvalid && !s_lite_rready;
+    r_held = {s_lite_rresp, s_lite_rdata};
+  endtask
 
   // AXI4-Lite master
   // Every input is driven from a static block: a coroutine resumed at an edge would let the design see its writes at that edge.
@@ -646,9 +750,34 @@ module pqr_tb;
   int b_put = 0, b_get = 0, b_wait = 0;
   int ar_put = 0, ar_get = 0, ar_wait = 0;
   int r_get = 0, r_wait = 0;
+  bit lite_master_cut = 0;
+  int lite_cuts = 0;
 
-  always @(posedge lite_clk) begin : lite_master
+  task automatic serve_lite();
     bit taken;
+
+    // The master shares lite_rst_n: it drops what it has in flight and waits until the block is out of reset
+    if (!lite_rst_n || lite_in_reset || lite_edges < 3) begin
+      if (!lite_rst_n && !lite_master_cut && (b_get < b_put || r_get < ar_put)) begin
+        for (int slot = b_get; slot < b_put; slot++) b_result[slot % LITE_QUEUE] = CUT;
+        for (int slot = r_get; slot < ar_put; slot++) r_result[slot % LITE_QUEUE] = {CUT, 32'h0};
+        aw_get = aw_put;
+        w_get = w_put;
+        b_get = b_put;
+        ar_get = ar_put;
+        r_get = ar_put;
+        lite_cuts++;
+      end
+      lite_master_cut = !lite_rst_n;
+      {aw_wait, w_wait, b_wait, ar_wait, r_wait} = '0;
+      s_lite_awvalid <= 0;
+      s_lite_wvalid <= 0;
+      s_lite_bready <= 0;
+      s_lite_arvalid <= 0;
+      s_lite_rready <= 0;
+      return;
+    end
+    lite_master_cut = 0;
 
     // Write address
     taken = s_lite_awvalid && s_lite_awready;
@@ -716,7 +845,50 @@ module pqr_tb;
     end
     s_lite_rready <= r_get < ar_put && r_wait >= r_queue_delay[r_get % LITE_QUEUE];
     if (r_get < ar_put) r_wait++;
+  endtask
+
+  always @(posedge lite_clk) begin
+    check_lite();
+    serve_lite();
   end
+
+  // An apply becomes visible at the edge that raises its write response. The core opens at the
+  // next clk edge, unless rst_n was low then or the core was still held in reset.
+  int absorbed_applies = 0;
+
+  function automatic void apply_visible();
+    if (!core_closed) return;
+    if (core_reset_history[2:0] != 3'b111 || open_cycle >= 0) absorbed_applies++;
+    else open_cycle = cycle + 1;
+  endfunction
+
+  always @(posedge s_lite_bvalid) begin
+    int slot = b_get % LITE_QUEUE;
+    if (lite_edges >= 3 && b_get < b_put && aw_queue_address[slot][7:2] == 6'd0 && w_queue_strobe[slot][0] && w_queue_data[slot][0])
+      apply_visible();
+  end
+
+  // Outputs change only at a rising edge of their own clock
+  realtime clk_rise = -1.0, lite_rise = -1.0, bypass_rise = -1.0;
+
+  always @(posedge clk) clk_rise = $realtime;
+  always @(posedge lite_clk) lite_rise = $realtime;
+  always @(posedge bypass_clk) bypass_rise = $realtime;
+
+  function automatic void check_edge(string port, realtime rise);
+    if (cycle >= 2 && $realtime != rise)
+      fail($sformatf("%s changed at %0.3f ns, away from a rising edge of its clock (the last at %0.3f ns)", port, $realtime, rise));
+  endfunction
+
+  always @(s_sample_tready) check_edge("s_sample_tready", clk_rise);
+  always @(s_prevline_tready) check_edge("s_prevline_tready", clk_rise);
+  always @(s_count_tready) check_edge("s_count_tready", clk_rise);
+  always @(m_index_tvalid, m_index_tdata, m_index_tuser, m_index_tlast) check_edge("m_index", clk_rise);
+  always @(m_recon_tvalid, m_recon_tdata, m_recon_tuser) check_edge("m_recon", clk_rise);
+  always @(s_lite_awready, s_lite_wready, s_lite_arready) check_edge("AXI4-Lite ready", lite_rise);
+  always @(s_lite_bvalid, s_lite_bresp) check_edge("AXI4-Lite write response", lite_rise);
+  always @(s_lite_rvalid, s_lite_rdata, s_lite_rresp) check_edge("AXI4-Lite read response", lite_rise);
+  always @(bypass_out_valid, bypass_out_data) check_edge("bypass output", bypass_rise);
 
   function automatic void queue_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe, int aw_delay, int w_delay, int b_delay);
     aw_queue_address[aw_put % LITE_QUEUE] = address;
@@ -819,6 +991,21 @@ module pqr_tb;
     wait (access_served == access_request);
   endtask
 
+  // Background register reads
+  bit poll_on = 0;
+  int poll_reads = 0, poll_cut = 0;
+
+  always begin : poller
+    logic [31:0] data;
+    logic [1:0] response;
+    wait (poll_on);
+    lite_read(REG_ID, data, response, pick(3));
+    if (response === CUT) poll_cut++;
+    else if (response !== OKAY || data !== ID_VALUE) fail($sformatf("background read of ID: data %h response %b", data, response));
+    else poll_reads++;
+    repeat (pick(3)) @(posedge clk);
+  end
+
   // Cases
   task automatic read_hex(input string path, input int count, input logic [31:0] mask, output bit ok);
     for (int line = 0; line <= count; line++) case_buffer[line] = SENTINEL;
@@ -845,9 +1032,11 @@ module pqr_tb;
     for (int number = 0; number < count; number++) beat_entry[beat_tail++] = {12'h000, 4'b1000, 16'(next_random())};
   endtask
 
-  function automatic void clear_frame(int frame, bit data_known);
+  function automatic void clear_frame(int frame, logic [25:0] index_mask);
     frame_full_rate[frame] = 0;
-    frame_data_known[frame] = data_known;
+    frame_index_mask[frame] = index_mask;
+    frame_first_index[frame] = 0;
+    frame_input_waits[frame] = 0;
     frame_first_taken[frame] = 0;
     frame_last_taken[frame] = 0;
     frame_index_errors[frame] = 0;
@@ -899,7 +1088,7 @@ module pqr_tb;
     frame_recon_base[frame] = recon_tail;
     frame_beat_base[frame] = beat_tail;
     frame_count_base[frame] = count_tail;
-    clear_frame(frame, 1);
+    clear_frame(frame, '1);
 
     // Input streams
     read_hex({folder, "samples.hex"}, samples, 32'h0000_FFFF, ok);
@@ -939,11 +1128,15 @@ module pqr_tb;
     end
   endtask
 
-  // A frame in the reset configuration (Ns 160, Nz 80, Ny 1), of which only the framing is known
+  // A frame in the reset configuration (Ns 160, Nz 80, Ny 1, limit 0, rate control off). The model has
+  // no case for it, but at limit 0 every sample comes back unchanged, so m_recon is known, and so
+  // are the stripe and limit fields and the framing of m_index.
   task automatic add_reset_frame(output int frame);
     int samples = 6 * 160 * 80;
+    logic [15:0] value;
     frame = frame_total++;
     frame_case[frame] = "reset configuration";
+    frame_config[frame] = '{GEOMETRY_RESET, 32'h1, PREDICTOR_RESET | p_max, 32'h0, TARGET_RESET, samples, 0, 6, 0, 0, 0, 0, 0, 0, 0, 0};
     frame_ns[frame] = 160;
     frame_nz[frame] = 80;
     frame_ny[frame] = 1;
@@ -954,11 +1147,12 @@ module pqr_tb;
     frame_recon_base[frame] = recon_tail;
     frame_beat_base[frame] = beat_tail;
     frame_count_base[frame] = count_tail;
-    clear_frame(frame, 0);
+    clear_frame(frame, {2'b11, 5'h1F, 3'h7, 16'h0});
     for (int number = 0; number < samples; number++) begin
-      source_entry[source_tail++] = {6'(frame), 7'd0, 1'b0, number == samples - 1, number == 0, 16'(next_random())};
-      index_expect[index_tail++] = {6'(frame), number == samples - 1, number == 0, 24'd0};
-      recon_expect[recon_tail++] = {6'(frame), 9'd0, number == 0, 16'd0};
+      value = 16'(next_random());
+      source_entry[source_tail++] = {6'(frame), 7'd0, 1'b0, number == samples - 1, number == 0, value};
+      index_expect[index_tail++] = {6'(frame), number == samples - 1, number == 0, 5'd0, 3'(number % 6), 16'h0};
+      recon_expect[recon_tail++] = {6'(frame), 9'd0, number == 0, value};
     end
     for (int number = 0; number < 6; number++) count_entry[count_tail++] = 32'h8000_0000;
   endtask
@@ -1023,8 +1217,11 @@ module pqr_tb;
   endtask
 
   function automatic void frame_summary(int frame);
-    string text = $sformatf("%0d samples, %0d index and recon words %s, %0d count words returned", frame_samples[frame], frame_samples[frame],
-                            frame_data_known[frame] ? "compared" : "checked for tuser and tlast", frame_counts_sent[frame]);
+    string compared = "compared";
+    string text;
+    if (frame_index_mask[frame] != '1) compared = "compared, index words in their stripe and limit fields";
+    text = $sformatf("%0d samples, %0d index and recon words %s, %0d count words returned", frame_samples[frame], frame_samples[frame],
+                     compared, frame_counts_sent[frame]);
     if (frame_index_errors[frame] + frame_recon_errors[frame] > 0)
       fail($sformatf("case %s: %0d index and %0d recon mismatches, %0d of them in the limit field", frame_case[frame],
                      frame_index_errors[frame], frame_recon_errors[frame], frame_limit_errors[frame]));
@@ -1049,7 +1246,7 @@ module pqr_tb;
     read_register(REG_FRAMES, data);
     if (frames >= 0 && data != 32'(frames % 65536)) fail($sformatf("%s: FRAMES reads %0d, expected %0d", what, data, frames % 65536));
     read_register(REG_STATUS, data);
-    if (data[1:0] != 0) fail($sformatf("%s: STATUS reads %h, busy or apply pending after the frame", what, data));
+    if (data[2:0] != 0) fail($sformatf("%s: STATUS reads %h, busy, apply pending or closed after the frame", what, data));
     if (missing >= 0 && data[13:8] != 6'(missing))
       fail($sformatf("%s: STATUS.COUNT_MISSING reads %b, expected %b", what, data[13:8], 6'(missing)));
     read_register(REG_LIMITS, data);
@@ -1058,6 +1255,15 @@ module pqr_tb;
 
   function automatic int saturate(int value);
     return value > 65535 ? 65535 : value;
+  endfunction
+
+  // Counts of a frame's last line arrive in a frame that follows without a gap, which drops them
+  function automatic int last_line_counts(int frame);
+    int count = 0;
+    for (int stripe = 0; stripe < 6; stripe++)
+      if (count_entry[frame_count_base[frame] + (frame_ny[frame] - 1) * 6 + stripe][31:30] <= 2'd1 && (frame_ny[frame] - 1) % 32 != 0)
+        count++;
+    return count;
   endfunction
 
   // One frame alone, as config.hex assumes
@@ -1076,7 +1282,7 @@ module pqr_tb;
     frame_summary(frame);
   endtask
 
-  // Helpers run as processes of their own, so that each exists once in the simulator
+  // Service tasks run as processes of their own, so that each exists once in the simulator
   string load_name = "";
   int load_frame = 0, load_request = 0, load_served = 0;
   int configure_frame = 0, configure_request = 0, configure_served = 0;
@@ -1185,7 +1391,24 @@ module pqr_tb;
     bypass_rst_n = 1;
   endtask
 
-  int p_max = 3;
+  // Reset pulses timed from a rising edge
+  task automatic pulse_core(input int edges, input real fall_delay, input real rise_delay);
+    @(posedge clk);
+    #(fall_delay);
+    rst_n = 0;
+    repeat (edges) @(posedge clk);
+    #(rise_delay);
+    rst_n = 1;
+  endtask
+
+  task automatic pulse_lite(input int edges, input real fall_delay, input real rise_delay);
+    @(posedge lite_clk);
+    #(fall_delay);
+    lite_rst_n = 0;
+    repeat (edges) @(posedge lite_clk);
+    #(rise_delay);
+    lite_rst_n = 1;
+  endtask
 
   task automatic start_run();
     logic [31:0] data;
@@ -1272,6 +1495,7 @@ module pqr_tb;
     set_stalls(0, 0, 0, 0, 1);
     run_case("rate_fast", 1);
     run_case("rate_open", 1);
+    run_case("rate_hold", 1);
     set_stalls(200, 200, 200, 200, 30);
     dma_latency = 1 + pick(30);
     load_case("rate_control", frame);
@@ -1294,78 +1518,107 @@ module pqr_tb;
     report("missing", "COUNT_MISSING cleared bit by bit");
   endtask
 
-  // Core reset in mid-frame, with the partner models still running
-  task automatic test_core_reset();
-    int old_frame, new_frame, reset_frame;
-    logic [4:0] tag;
-    set_stalls(100, 100, 100, 100, 8);
+  // Stale traffic taken and dropped while closed
+  task automatic check_flushed(input string what);
+    longint limit = cycle + 3000;
+    while ((core_in_reset || beat_head < beat_release || pending_count > 0 || coder_slot >= 0) && cycle < limit) @(posedge clk);
+    repeat (8) @(posedge clk);
+    if (beat_head < beat_release || pending_count > 0 || coder_slot >= 0)
+      fail($sformatf("%s: %0d stale beats and %0d stale count words not taken while closed", what, beat_release - beat_head,
+                     pending_count + (coder_slot >= 0)));
+    if (stale_beats_taken != stale_beats) fail($sformatf("%s: %0d stale beats taken, %0d offered", what, stale_beats_taken, stale_beats));
+    check_register(REG_STATUS, STATUS_CLOSED, {what, ": STATUS while closed"});
+    check_register(REG_CTRL, 32'h0, {what, ": CTRL while closed"});
+    check_register(REG_COUNT_DROPS, stale_taken, {what, ": COUNT_DROPS after the stale count words"});
+    check_register(REG_SOF_ERRORS, 32'h0, {what, ": SOF_ERRORS while closed"});
+    check_register(REG_FRAMES, 32'h0, {what, ": FRAMES while closed"});
+    check_register(REG_LIMITS, 32'h0, {what, ": LIMITS while closed"});
+  endtask
+
+  // Frame after a core reset, opened by an apply
+  task automatic run_after_reset(input int frame, input bit write_all, input string what);
+    int drops = stale_taken;
+    if (frame < 0) return;
+    start_frame(frame);
+    repeat (60) @(posedge clk);
+    if (!core_closed || closed_offered < 50)
+      fail($sformatf("%s: the first sample waited %0d cycles at the closed port, expected 50 or more", what, closed_offered));
+    if (write_all) configure(frame, 1);
+    else write_register(REG_CTRL, 32'h1);
+    wait_frame(frame);
+    check_after(what, drops + int'(frame_config[frame][8]), drops + int'(frame_config[frame][8]), int'(frame_config[frame][11]), 1,
+                int'(frame_config[frame][9]), frame_config[frame][10]);
+    frame_summary(frame);
+  endtask
+
+  // Core reset in line 0, with the frame's first beat and tag-0 count words at the ports
+  task automatic core_reset_in_line0(input bit early, input string next_case);
+    int old_frame, new_frame, words;
+    logic [31:0] record;
+    longint edge_cycle, limit;
+    string what = early ? "core reset, first beat offered before rst_n fell" : "core reset, first beat waiting in reset";
+    set_stalls(0, 0, 0, 0, 1);
+    dma_latency = 8;
     load_case("lossless", old_frame);
-    load_case("lossless", new_frame);
-    if (old_frame < 0 || new_frame < 0) return;
+    if (old_frame < 0) return;
     configure(old_frame, 1);
+    beat_hold_until = NEVER;
     start_frame(old_frame);
-    wait_samples(old_frame, frame_samples[old_frame] / 2);
-    while (beat_head == frame_beat_base[old_frame]) @(posedge clk);
+    limit = cycle + 2000;
+    while ((recon_head <= frame_recon_base[old_frame] + stale_beat_limit || cycle < recon_cycle[frame_recon_base[old_frame]] + dma_latency)
+           && cycle < limit)
+      @(posedge clk);
+    if (cycle >= limit) fail({what, ": the first reconstructed words did not leave"});
+    if (source_head - frame_source_first[old_frame] >= 6 * frame_nz[old_frame] * frame_ns[old_frame])
+      fail({what, ": the frame had left line 0 before the reset"});
 
-    // A word on the count port with tag 0 would be taken by the new frame.
+    // The skid FIFO takes a beat as soon as it is offered, so one on the port when rst_n falls goes
+    // in at the next edge and is cut with the frame. To have the first beat still waiting after the
+    // reset, it is offered at the edge at which the core enters reset. The count words likewise.
     @(negedge clk);
-    while (coder_slot >= 0 && pending_word[coder_slot][28:24] == 0) @(negedge clk);
-    rst_n = 0;
-
-    // Samples of the new frame wait at the port, old beats and stale counts follow
-    source_restart = frame_source_first[new_frame];
-    start_frame(new_frame);
-    index_head = frame_index_base[new_frame];
-    recon_head = frame_recon_base[new_frame];
-    for (int number = beat_head; number < frame_beat_base[new_frame]; number++)
-      beat_entry[number] = {6'(old_frame), 6'd0, 4'b1000, recon_expect[beat_entry[number][17:0]][15:0]};
-    for (int slot = 0; slot < pending_size; slot++) begin
-      if (pending_used[slot] && slot != coder_slot) begin
-        pending_used[slot] = 0;
-        pending_count--;
-      end
-    end
-    if (coder_slot >= 0) begin
-      pending_stale[coder_slot] = 1;
-      pending_deadline[coder_slot] = -1;
-    end
-    for (int line = 1; line < frame_ny[old_frame]; line++) begin
+    edge_cycle = early ? cycle + 1 : cycle + 2;
+    beat_hold_until = edge_cycle;
+    coder_hold_until = edge_cycle;
+    words = 0;
+    for (int line = 0; line < 2; line++) begin
       for (int stripe = 0; stripe < 6; stripe++) begin
-        tag = 5'(line % 32);
-        schedule_word(old_frame, {3'(stripe), tag, count_entry[frame_count_base[old_frame] + line * 6 + stripe][23:0]}, 0, 0, 1);
+        record = count_entry[frame_count_base[old_frame] + line * 6 + stripe];
+        schedule_word(old_frame, {3'(stripe), 5'(line), record[23:0]}, int'(edge_cycle - cycle) + words, 0, 1);
+        words++;
       end
     end
-    stale_taken = 0;
-
-    // Registers during the core reset
-    repeat (3) @(posedge clk);
-    write_register(REG_CTRL, 32'h1);
-    check_register(REG_COUNT_DROPS, 0, "COUNT_DROPS in core reset");
-    check_register(REG_SOF_ERRORS, 0, "SOF_ERRORS in core reset");
-    check_register(REG_FRAMES, 0, "FRAMES in core reset");
-    check_register(REG_LIMITS, 0, "LIMITS in core reset");
-    check_register(REG_STATUS, 32'h2, "STATUS in core reset");
+    if (early) @(negedge clk);
+    if (early && !(s_prevline_tvalid && s_prevline_tuser && s_count_tvalid)) fail({what, ": no first beat and count word at the ports"});
+    rst_n = 0;
+    repeat (6) @(posedge clk);
+    if (!early && !(s_prevline_tvalid && s_prevline_tuser && s_count_tvalid && s_count_tdata[28:24] == 5'd0))
+      fail($sformatf("%s: no first beat and tag-0 count word waiting (prevline tvalid %b tuser %b, count tvalid %b word %h)", what,
+                     s_prevline_tvalid, s_prevline_tuser, s_count_tvalid, s_count_tdata));
     release_core();
 
-    wait_frame(new_frame);
-    check_after("frame after a core reset", stale_taken + int'(frame_config[new_frame][8]), stale_taken + int'(frame_config[new_frame][8]),
-                int'(frame_config[new_frame][11]), 1, int'(frame_config[new_frame][9]), frame_config[new_frame][10]);
-    if (stale_taken == 0) fail("no stale count word was taken after the core reset");
-    frame_summary(new_frame);
-    report("core reset", $sformatf("reset in mid-frame, %0d stale count words dropped, next frame exact", stale_taken));
+    load_case(next_case, new_frame);
+    check_flushed(what);
+    // Offered early, the first beat, the next one and two words go in at the two edges before the core enters reset
+    if (early) begin
+      if (stale_first_tuser || frame_beats_taken[old_frame] != 2)
+        fail($sformatf("%s: %0d beats taken before the reset, expected 2, the first stale beat %s tuser", what, frame_beats_taken[old_frame],
+                       stale_first_tuser ? "with" : "without"));
+      words -= 2;
+    end else if (!stale_first_tuser) begin
+      fail({what, ": the first stale beat taken had no tuser"});
+    end
+    if (stale_beats < 2 || stale_taken != words)
+      fail($sformatf("%s: %0d stale beats, %0d of %0d stale count words taken", what, stale_beats, stale_taken, words));
+    run_after_reset(new_frame, 1, {what, ", next frame"});
+  endtask
 
-    // Without an apply, the frame after a core reset runs in the reset configuration
-    add_reset_frame(reset_frame);
-    set_stalls(0, 0, 0, 0, 1);
-    @(negedge clk);
-    rst_n = 0;
-    repeat (10) @(negedge clk);
-    rst_n = 1;
-    start_frame(reset_frame);
-    wait_frame(reset_frame);
-    check_after("frame in the reset configuration", 0, 0, 0, 1, 0, 32'h0);
-    frame_summary(reset_frame);
-    report("shadow reset", "a frame after a core reset without apply has the reset geometry: tuser, tlast and the counters checked");
+  task automatic test_core_reset();
+    core_reset_in_line0(0, "rate_fast");
+    report("core reset", $sformatf("closed after a reset in line 0: %0d stale beats, the first with tuser, and %0d count words dropped",
+                                   stale_beats_taken, stale_taken));
+    core_reset_in_line0(1, "min_ny3");
+    report("cut beat", $sformatf("first beat taken before the reset entered and was cut, %0d stale beats and %0d count words dropped",
+                                 stale_beats_taken, stale_taken));
   endtask
 
   // Register reset in mid-frame, with an apply pending
@@ -1444,7 +1697,237 @@ module pqr_tb;
   task automatic test_resets();
     test_bypass_reset();
     test_lite_reset();
+    test_odd_resets();
+  endtask
+
+  task automatic test_closed();
     test_core_reset();
+    test_domains();
+  endtask
+
+  // Configuration after a reset of one domain
+  task automatic check_staging_reset(input string what);
+    check_register(REG_CTRL, 32'h0, {what, ": CTRL"});
+    check_register(REG_GEOMETRY, GEOMETRY_RESET, {what, ": GEOMETRY"});
+    check_register(REG_LINES, 32'h1, {what, ": LINES"});
+    check_register(REG_PREDICTOR, PREDICTOR_RESET | p_max, {what, ": PREDICTOR"});
+    check_register(REG_LIMIT, 32'h0, {what, ": LIMIT"});
+    check_register(REG_TARGET, TARGET_RESET, {what, ": TARGET"});
+  endtask
+
+  task automatic test_domains();
+    int first, second, third, fourth, fifth, reset_frame, absorbed, drops;
+    counters_t baseline;
+    set_stalls(0, 0, 0, 0, 1);
+    dma_latency = 8;
+
+    // A non-default geometry, applied and run
+    load_case("frame_b", first);
+    if (first < 0) return;
+    run_alone(first);
+
+    // Core reset alone: closed, then an apply with no register written brings back the programmed geometry
+    pulse_core(4, 0.5 * clk_period, 0.5 * clk_period);
+    load_case("frame_b", second);
+    check_flushed("core reset alone");
+    check_register(REG_GEOMETRY, frame_config[first][0], "GEOMETRY after a core reset");
+    run_after_reset(second, 0, "frame after a core reset and an apply alone");
+    report("core alone", "closed with a sample waiting until the apply, programmed geometry kept by the register file");
+
+    // An apply pending when the core reset ends, and one written while rst_n is low, have no effect
+    absorbed = absorbed_applies;
+    write_register(REG_CTRL, 32'h1);
+    check_register(REG_CTRL, 32'h1, "CTRL with an apply pending before the core reset");
+    pulse_core(4, 0.5 * clk_period, 0.5 * clk_period);
+    check_flushed("apply pending at the core reset");
+    @(posedge clk);
+    #(0.5 * clk_period);
+    rst_n = 0;
+    repeat (3) @(posedge clk);
+    write_register(REG_CTRL, 32'h1);
+    release_core();
+    if (absorbed_applies != absorbed + 1) fail("the bench did not take the apply written while rst_n was low as one without effect");
+    load_case("frame_b", third);
+    check_flushed("apply written while rst_n is low");
+    run_after_reset(third, 0, "frame after two applies without effect");
+    report("absorbed", "an apply pending when the core reset ends, and one written in it, leave the core closed");
+
+    // Lite reset alone: the staging registers return to their reset values and the shadow stays
+    read_counters(baseline);
+    pulse_lite(4, 0.5 * clk_period, 0.5 * clk_period);
+    repeat (8) @(posedge lite_clk);
+    check_staging_reset("after a lite reset");
+    check_register(REG_STATUS, 32'h0, "STATUS after a lite reset");
+    check_register(REG_FRAMES, baseline.frames, "FRAMES after a lite reset");
+    load_case("frame_b", fourth);
+    load_case("frame_b", fifth);
+    if (fourth < 0 || fifth < 0) return;
+    start_frame(fourth);
+    start_frame(fifth);
+    wait_frame(fifth);
+    frame_summary(fourth);
+    frame_summary(fifth);
+    drops = baseline.drops + last_line_counts(fourth);
+    check_after("frames after a lite reset", drops, drops, baseline.sof, baseline.frames + 2, int'(frame_config[fifth][9]), frame_config[fifth][10]);
+    report("lite alone", "register reset values read back, two frames on the kept shadow configuration");
+
+    // A later apply loads the reset values
+    write_register(REG_CTRL, 32'h1);
+    add_reset_frame(reset_frame);
+    start_frame(reset_frame);
+    wait_frame(reset_frame);
+    check_after("frame in the reset configuration", drops, drops, baseline.sof, baseline.frames + 3, 0, 32'h0);
+    frame_summary(reset_frame);
+    report("reset values", "an apply after the lite reset loads the reset configuration: 76800 samples, limit 0");
+  endtask
+
+  // Resets at odd times in mid-traffic, with register reads in flight
+  task automatic test_odd_resets();
+    int frame, next, y_frame;
+    counters_t baseline;
+    set_stalls(100, 100, 100, 100, 6);
+    dma_latency = 8;
+    poll_on = 1;
+
+    // rst_n falls in mid-cycle and rises 0.1 ns before an edge
+    load_case("lossless", frame);
+    if (frame < 0) return;
+    configure(frame, 1);
+    start_frame(frame);
+    wait_samples(frame, frame_samples[frame] / 2);
+    pulse_core(6, 0.5 * clk_period + 1.3, clk_period - 0.1);
+    load_case("min_ny3", next);
+    check_flushed("core reset in mid-cycle");
+    run_after_reset(next, 1, "frame after a core reset in mid-cycle");
+    report("rst_n mid", $sformatf("rst_n fell in mid-cycle, %0d stale beats and %0d count words dropped", stale_beats_taken, stale_taken));
+
+    // rst_n falls 0.1 ns before an edge and rises in mid-cycle
+    load_case("rate_fast", frame);
+    if (frame < 0) return;
+    configure(frame, 1);
+    start_frame(frame);
+    wait_samples(frame, 2 * frame_samples[frame] / 3);
+    while (pending_count < 4) @(posedge clk);
+    #(clk_period - 0.1);
+    rst_n = 0;
+    repeat (5) @(posedge clk);
+    #(0.5 * clk_period + 2.1);
+    rst_n = 1;
+    load_case("min_ny3", next);
+    check_flushed("core reset 0.1 ns before an edge");
+    run_after_reset(next, 1, "frame after a core reset 0.1 ns before an edge");
+    report("rst_n edge", $sformatf("rst_n fell 0.1 ns before an edge, %0d stale beats and %0d count words dropped", stale_beats_taken, stale_taken));
+
+    // lite_rst_n in mid-cycle, then 0.1 ns before an edge; the frames run on the shadow configuration
+    load_case("min_ny3", frame);
+    load_case("min_ny3", next);
+    if (frame < 0 || next < 0) return;
+    configure(frame, 1);
+    read_counters(baseline);
+    start_frame(frame);
+    wait_samples(frame, frame_samples[frame] / 3);
+    pulse_lite(3, clk_period + 2.9, 2 * clk_period - 0.1);
+    repeat (8) @(posedge lite_clk);
+    check_staging_reset("after a lite reset in mid-cycle");
+    start_frame(next);
+    wait_samples(next, frame_samples[next] / 3);
+    pulse_lite(3, 2 * clk_period - 0.1, clk_period + 1.7);
+    repeat (8) @(posedge lite_clk);
+    check_staging_reset("after a lite reset 0.1 ns before an edge");
+    wait_frame(next);
+    check_after("frames across lite resets", baseline.drops + last_line_counts(frame), baseline.drops + last_line_counts(frame),
+                baseline.sof, baseline.frames + 2, int'(frame_config[next][9]), frame_config[next][10]);
+    frame_summary(frame);
+    frame_summary(next);
+    poll_on = 0;
+    if (lite_cuts < 2) fail($sformatf("only %0d of the two lite resets cut a register access in flight", lite_cuts));
+    report("lite_rst_n", $sformatf("%0d background reads, %0d cut by the lite resets, frames exact", poll_reads, poll_cut));
+
+    // lite_rst_n around the edge at which the core takes a pending apply at a frame start
+    for (int variant = 0; variant < 4; variant++) apply_edge_case(variant, y_frame);
+  endtask
+
+  // The core takes a pending apply at the edge after the port takes the frame's first sample. The
+  // source offers that sample at a chosen edge so that the take edge T lies on a lite_clk edge or
+  // between two, and lite_rst_n falls 0.1 ns before T, or earlier by a lead. The lite domain enters
+  // reset just after its second edge with lite_rst_n low: at T or later the apply is taken with the
+  // staged configuration, before T it is withdrawn and the frame runs on the shadow.
+  //   variant 0: T on a lite edge, lead 0, the lite domain enters reset one lite cycle after T
+  //   variant 1: T between lite edges, lead 0, entry one and a half lite cycles after T
+  //   variant 2: T on a lite edge, lead two clk cycles, entry just after T
+  //   variant 3: T between lite edges, lead three clk cycles, entry one clk cycle before T
+  task automatic apply_edge_case(input int variant, inout int y_frame);
+    int previous, frame;
+    bit on_lite_edge = variant % 2 == 0;
+    real lead = variant == 2 ? 2.0 * clk_period : variant == 3 ? 3.0 * clk_period : 0.0;
+    longint reference;
+    counters_t baseline;
+    string outcome = "the staged configuration";
+    set_stalls(0, 0, 0, 0, 1);
+    load_case("min_ny3", previous);
+    load_case(variant == 3 ? "min_ny3" : "frame_b", frame);
+    if (previous < 0 || frame < 0) return;
+    if (variant != 3) y_frame = frame;
+    run_alone(previous);
+    configure(y_frame, 1);
+    check_register(REG_CTRL, 32'h1, "CTRL with the apply pending for the next frame");
+    read_counters(baseline);
+    source_hold_until = NEVER;
+    start_frame(frame);
+
+    // Reference edge R: the source offers the sample at R + 4, the port takes it at R + 5, T = R + 6
+    do begin
+      @(posedge clk);
+      #1;
+    end while (lite_clk != on_lite_edge);
+    reference = cycle;
+    source_hold_until = reference + 4;
+    #(6.0 * clk_period - 1.0 - 0.1 - lead);
+    lite_rst_n = 0;
+    repeat (3) @(posedge lite_clk);
+    release_lite();
+    if (frame_first_taken[frame] != reference + 5)
+      fail($sformatf("lite reset at the apply, variant %0d: the first sample was taken at cycle %0d, expected %0d", variant,
+                     frame_first_taken[frame], reference + 5));
+    repeat (8) @(posedge lite_clk);
+    check_staging_reset($sformatf("lite reset at the apply, variant %0d", variant));
+    wait_frame(frame);
+    check_after($sformatf("lite reset at the apply, variant %0d", variant), baseline.drops + int'(frame_config[frame][8]),
+                baseline.drops + int'(frame_config[frame][8]), baseline.sof + int'(frame_config[frame][11]), baseline.frames + 1,
+                int'(frame_config[frame][9]), frame_config[frame][10]);
+    frame_summary(frame);
+
+    // The take edge is inferred, so confirm it: a sample taken at E0 shows on m_index 16 cycles later
+    if (frame_first_index[frame] != frame_first_taken[frame] + 17)
+      fail($sformatf("lite reset at the apply, variant %0d: first index word %0d cycles after the port took the first sample, expected 17",
+                     variant, frame_first_index[frame] - frame_first_taken[frame]));
+    if (variant == 3) outcome = "the shadow configuration, the apply withdrawn";
+    report($sformatf("apply edge %0d", variant), $sformatf("lite_rst_n fell %0.1f ns before the take edge, frame on %s", lead + 0.1, outcome));
+  endtask
+
+  // Output backpressure that holds the pipeline right after it advanced, at varied phases
+  task automatic test_stall_pattern();
+    string names [5] = '{"rate_control", "rate_fast", "rate_hold", "lossless", "fixed_extremes"};
+    int index_gap [5] = '{1, 0, 1, 2, 0};
+    logic [15:0] index_pattern [5] = '{16'h0, 16'h0, 16'h0, 16'h0, 16'b10110};
+    int index_length [5] = '{0, 0, 0, 0, 5};
+    int recon_gap [5] = '{0, 1, 1, 0, 1};
+    logic [15:0] recon_pattern [5] = '{16'h0, 16'h0, 16'b011, 16'b1101, 16'b0111};
+    int recon_length [5] = '{0, 0, 3, 4, 4};
+    int frame;
+    set_stalls(0, 0, 0, 0, 1);
+    dma_latency = 8;
+    foreach (names[number]) begin
+      set_sink_patterns(index_gap[number], index_pattern[number], index_length[number], recon_gap[number], recon_pattern[number],
+                        recon_length[number]);
+      load_case(names[number], frame);
+      run_alone(frame);
+      if (frame >= 0 && frame_input_waits[frame] < frame_samples[frame] / 4)
+        fail($sformatf("case %s: the input waited only %0d cycles, so the pipeline seldom stalled", names[number], frame_input_waits[frame]));
+      if (frame >= 0)
+        report("backpressure", $sformatf("case %s: %0d cycles with the input held by a stalled pipeline", names[number], frame_input_waits[frame]));
+    end
+    set_sink_patterns(0, 16'h0, 0, 0, 16'h0, 0);
   endtask
 
   // Register file
@@ -1478,7 +1961,7 @@ module pqr_tb;
                            input logic [31:0] limit, input logic [31:0] target, input string what);
     logic [7:0] addresses [12] = '{REG_CTRL, REG_GEOMETRY, REG_LINES, REG_PREDICTOR, REG_LIMIT, REG_TARGET, REG_STATUS,
                                   REG_COUNT_DROPS, REG_SOF_ERRORS, REG_FRAMES, REG_LIMITS, REG_ID};
-    logic [31:0] values [12] = '{32'h0, geometry, lines, predictor_value, limit, target, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, ID_VALUE};
+    logic [31:0] values [12] = '{32'h0, geometry, lines, predictor_value, limit, target, STATUS_CLOSED, 32'h0, 32'h0, 32'h0, 32'h0, ID_VALUE};
     foreach (addresses[number]) check_register(addresses[number], values[number], what);
   endtask
 
@@ -1511,7 +1994,7 @@ module pqr_tb;
     write_register(REG_FRAMES, 32'hFFFF_FFFF);
     write_register(REG_LIMITS, 32'hFFFF_FFFF);
     write_register(REG_ID, 32'h0);
-    write_register(REG_STATUS, 32'h0000_0003);
+    write_register(REG_STATUS, 32'h0000_0007);
     check_map(GEOMETRY_RESET, 32'h1, predictor_reset, 32'h0, TARGET_RESET, "after writes to read-only registers");
     report("read-only", "writes to read-only registers answer OKAY and change nothing");
   endtask
@@ -1582,7 +2065,7 @@ module pqr_tb;
     add_write(REG_LINES, 32'h0000_0000, 4'b0010, SLVERR, 32'h0000_0100, "Ny high byte 0");
     add_write(REG_CTRL, 32'h0000_0001, 4'b0000, OKAY, 32'h0000_0000, "CTRL apply without strobe");
     add_write(REG_CTRL, 32'hFFFF_FFFE, 4'hF, OKAY, 32'h0000_0000, "CTRL with bit 0 clear");
-    add_write(REG_STATUS, 32'h0000_0003, 4'hF, OKAY, 32'h0000_0000, "STATUS busy and pending written");
+    add_write(REG_STATUS, 32'h0000_0007, 4'hF, OKAY, STATUS_CLOSED, "STATUS busy, pending and closed written");
     run_writes("strobes", "wstrb merged byte by byte before the range check");
   endtask
 
@@ -1643,6 +2126,14 @@ module pqr_tb;
     if (frame < 0) return;
     configure(frame, 0);
     check_register(REG_CTRL, 32'h0, "CTRL before apply");
+    check_register(REG_STATUS, STATUS_CLOSED, "STATUS before the first apply");
+
+    // First apply opens the core at once
+    write_register(REG_CTRL, 32'h1);
+    check_register(REG_CTRL, 32'h0, "CTRL after the apply that opens the core");
+    check_register(REG_STATUS, 32'h0, "STATUS once open");
+
+    // Next apply waits for the frame start
     write_register(REG_CTRL, 32'h1);
     check_register(REG_CTRL, 32'h1, "CTRL with apply pending");
     check_register(REG_STATUS, 32'h2, "STATUS with apply pending");
@@ -1658,7 +2149,7 @@ module pqr_tb;
     check_after("frame after apply", baseline.drops + int'(frame_config[frame][8]), baseline.drops + int'(frame_config[frame][8]),
                 baseline.sof, baseline.frames + 1, int'(frame_config[frame][9]), frame_config[frame][10]);
     frame_summary(frame);
-    report("apply", "apply pending until the frame starts, busy in the frame");
+    report("apply", "the first apply opens the core at once, the next is pending until the frame starts, busy in the frame");
   endtask
 
   task automatic test_counters();
@@ -1701,7 +2192,7 @@ module pqr_tb;
 
   // Back-to-back frames, writes during frames, framing errors
   task automatic test_frames();
-    int first, second, third, fourth, fifth, last_line_counts;
+    int first, second, third, fourth, fifth, late;
     counters_t baseline;
     int drops;
     set_stalls(0, 0, 0, 0, 1);
@@ -1735,13 +2226,9 @@ module pqr_tb;
       fail($sformatf("changed frame started %0d cycles after the previous frame's last sample, before the pipeline drained",
                      frame_first_taken[third] - frame_last_taken[second]));
 
-    // Counts of the last line of a frame arrive in the next one, which drops them.
-    last_line_counts = 0;
-    for (int stripe = 0; stripe < 6; stripe++)
-      if (count_entry[frame_count_base[first] + (frame_ny[first] - 1) * 6 + stripe][31:30] <= 2'd1 && (frame_ny[first] - 1) % 32 != 0)
-        last_line_counts++;
+    late = last_line_counts(first);
     drops = baseline.drops + int'(frame_config[first][8] + frame_config[second][8] + frame_config[third][8]);
-    check_after("back-to-back frames", drops + last_line_counts, drops + 2 * last_line_counts, baseline.sof, baseline.frames + 3,
+    check_after("back-to-back frames", drops + late, drops + 2 * late, baseline.sof, baseline.frames + 3,
                 int'(frame_config[first][9] | frame_config[second][9] | frame_config[third][9]), frame_config[third][10]);
     report("back-to-back", $sformatf("unchanged frame without a gap, changed frame %0d cycles after the last sample",
                                      frame_first_taken[third] - frame_last_taken[second]));
@@ -1792,6 +2279,8 @@ module pqr_tb;
       "resets": test_resets();
       "lite": test_lite();
       "frames": test_frames();
+      "closed": test_closed();
+      "stall_pattern": test_stall_pattern();
       default: fail({"unknown test ", test});
     endcase
     repeat (20) @(posedge clk);
