@@ -87,6 +87,21 @@ module pqr_regfile #(
     endcase
   endfunction
 
+  // Staging registers alone, for the write merge. Status and counters are
+  // read-only or written one to clear, so a write never merges their value,
+  // and the range check stays clear of the core's flops.
+  function automatic logic [31:0] staging_value(logic [5:0] word);
+    case (word)
+      GEOMETRY:  staging_value = {17'b0, cfg_nz, cfg_ns};
+      LINES:     staging_value = {16'b0, cfg_ny};
+      PREDICTOR: staging_value = {4'b0, cfg_tinc_exp, 3'b0, cfg_nu_max, 3'b0, cfg_nu_min,
+                                  cfg_omega, 1'b0, cfg_p};
+      LIMIT:     staging_value = {23'b0, cfg_rate_enable, 3'b0, cfg_limit};
+      TARGET:    staging_value = {20'b0, cfg_target};
+      default:   staging_value = '0;
+    endcase
+  endfunction
+
   function automatic logic mapped(logic [5:0] word);
     case (word)
       CTRL, GEOMETRY, LINES, PREDICTOR, LIMIT, TARGET,
@@ -157,7 +172,7 @@ module pqr_regfile #(
   logic        write_error;
   logic        write_ok;
 
-  assign old_value = register_value(write_word);
+  assign old_value = staging_value(write_word);
 
   always_comb begin
     for (int i = 0; i < 4; i++)
