@@ -63,7 +63,7 @@ export PLACE_DENSITY = 0.55
 export PRE_IO_PLACEMENT_TCL = $(PQR_ROOT)/flow/keep_pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(PQR_ROOT)/flow/pre_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(PQR_ROOT)/flow/pad_ties.tcl
-export POST_DETAIL_PLACE_TCL = $(PQR_ROOT)/flow/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(PQR_ROOT)/flow/post_detail_place.tcl
 export PRE_CTS_TCL = $(PQR_ROOT)/flow/pad_ties.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PQR_ROOT)/flow/pad_ties.tcl
 

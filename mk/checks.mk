@@ -8,7 +8,7 @@ CHECKS_SRAM_LIB ?= build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.
 CHECKS_OPENROAD = PQR_ROOT=$(CURDIR) PQR_THREADS=$(CHECKS_THREADS) PQR_SRAM_LIB=$(CHECKS_SRAM_LIB) \
 	openroad -exit -no_init
 
-.PHONY: reset-sim reset-sim-rtl reset-sim-netlist scan-sim hold-matrix clock-report checks-bad
+.PHONY: reset-sim reset-sim-rtl reset-sim-netlist scan-sim hold-matrix clock-report reset-paths checks-bad
 
 # Reset simulation
 RESET_NETLIST ?= $(BACKEND_RESULTS)/6_final.v
@@ -52,6 +52,16 @@ clock-report:
 	mkdir -p $(CHECKS)/clock
 	PQR_ODB=$(CLOCK_ODB) PQR_SPEF_SS=$(CLOCK_SPEF_SS) PQR_SPEF_FF=$(CLOCK_SPEF_FF) PQR_PARASITICS=$(CLOCK_PARASITICS) \
 		PQR_OUT=$(CHECKS)/clock $(CHECKS_OPENROAD) scripts/clock_report.tcl
+
+# Reset reach and clear-arc timing on the routed database
+RESET_PATHS_ODB ?= $(BACKEND_RESULTS)/6_final.odb
+RESET_PATHS_SPEF ?= $(HOLD_SPEF_SS)
+
+reset-paths:
+	mkdir -p $(CHECKS)/reset
+	PQR_ODB=$(RESET_PATHS_ODB) PQR_SPEF=$(RESET_PATHS_SPEF) PQR_MODE=func \
+		$(CHECKS_OPENROAD) -log $(CHECKS)/reset/reset_paths.log scripts/check_reset_paths.tcl
+	grep -q "reset paths: PASS" $(CHECKS)/reset/reset_paths.log
 
 # Bad inputs
 # Each check must fail on its own bad case, for the reason expected. The

@@ -33,6 +33,8 @@ remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10
+# Clear arcs stay in the search, as in the flow.
+set ::sta_preset_clear_arcs_enabled 1
 repair_timing -setup -setup_margin 0.0 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 

@@ -31,6 +31,8 @@ source $::env(PQR_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The clear arcs stay in the search, so the reset tree keeps its repair.
+set ::sta_preset_clear_arcs_enabled 1
 repair_timing_helper
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
