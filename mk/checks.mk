@@ -59,7 +59,7 @@ RESET_PATHS_SPEF ?= $(HOLD_SPEF_SS)
 
 reset-paths:
 	mkdir -p $(CHECKS)/reset
-	PQR_ODB=$(RESET_PATHS_ODB) PQR_SPEF=$(RESET_PATHS_SPEF) PQR_MODE=func \
+	PQR_ODB=$(RESET_PATHS_ODB) PQR_SPEF=$(RESET_PATHS_SPEF) PQR_MODE=func PQR_CLOCKS=propagated \
 		$(CHECKS_OPENROAD) -log $(CHECKS)/reset/reset_paths.log scripts/check_reset_paths.tcl
 	grep -q "reset paths: PASS" $(CHECKS)/reset/reset_paths.log
 

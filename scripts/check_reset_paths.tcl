@@ -17,11 +17,23 @@ read_db $::env(PQR_ODB)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
 # constraints
+# PQR_CLOCKS=propagated times a database with its clock trees built.
+set clocks [expr {[info exists ::env(PQR_CLOCKS)] ? $::env(PQR_CLOCKS) : "ideal"}]
+if {$clocks ni {ideal propagated}} {
+    puts "FAIL (func): PQR_CLOCKS must be ideal or propagated, not $clocks"
+    exit 1
+}
 set ::SIGNOFF_MODE func
 set ::SIGNOFF_ROLE slow
+if {$clocks eq "propagated"} {
+    set ::clock_tree_built 1
+}
 if {[catch {source $sdc} message]} {
     puts "FAIL (func): $sdc does not read: $message"
     exit 1
+}
+if {$clocks eq "propagated"} {
+    set_propagated_clock [all_clocks]
 }
 
 # parasitics
@@ -211,7 +223,7 @@ proc slack_text {value} {
     }
     return [format %.3f $value]
 }
-puts "reset paths, func mode, ss 100C [expr {$grade_aged ? "aged" : "fresh"}], $parasitics"
+puts "reset paths, func mode, ss 100C [expr {$grade_aged ? "aged" : "fresh"}], $parasitics, $clocks clocks"
 puts [format "  %-14s %-20s %9s  %-22s %s" synchronizer group endpoints "late slack (ns)" "early slack (ns)"]
 foreach row $rows {
     lassign $row synchronizer group endpoints late_check late early_check early
