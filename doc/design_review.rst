@@ -152,12 +152,15 @@ wrapper, and its directed test passes.
        the status in mid-cycle under partners that keep running.
      - high
      - Every reset input is synchronized for assertion as well as release,
-       so each clear starts just after an edge of its own clock; the clear
-       paths are timed by an own check with the clear arcs enabled.
+       so each clear starts just after an edge of its own clock. The flow
+       repairs the clear paths with the clear arcs in its search, and an
+       own check times them. The FIFO data bits and the register file's
+       write merge no longer lie on them.
      - Bench run ``test=resets`` (resets at odd times, an output-edge
        monitor in every run); ``scripts/check_reset_paths.tcl`` in the
-       placed checks, which fails on a copy with the old asynchronous
-       assertion.
+       placed checks (run r08: worst +0.492 ns), which fails on a copy
+       with the old asynchronous assertion. Not checked: hold through the
+       clear arcs at the fast corner.
    * - R15
      - Slot A enters E1 at edge 1 and edge 2 is stalled. A macro fed from
        the E0 address samples slot B at edge 2, so the capture at edge 3

@@ -13,11 +13,13 @@ r03  4918f6f                     detailed place     0.00    0.00    +0.31 (ss)  
 r05  4918f6f, b2fe073 RTL        global route       +0.06   0.00    +0.04 (flow)    2            n/a         n/a
 r06  a918f42, b2fe073 RTL        GDS                n/a     n/a     n/a             2            105 router  n/a
 r07  c0b615c config, r06 layout  whole sign-off     -0.311  n/a     -0.996 (shift)  2            42 deck     0.636 mm2
+r08  f837e71                     detailed place     +0.026  0.00    n/a             n/a          n/a         0.627 mm2
 ===  ==========================  =================  ======  ======  ==============  ===========  ==========  ==========
 
 WNS is setup at ss_100C_1v60 with the aged grade set: with ideal clocks and
-placement parasitics up to r03, from the flow's report at r05, and from the
-sign-off run with extracted parasitics at r07. Overflow is the placer's
+placement parasitics up to r03 and at r08 (there with the clear arcs
+timed), from the flow's report at r05, and from the sign-off run with
+extracted parasitics at r07. Overflow is the placer's
 routability estimate (tiles) at r02 and r03 and global routing's count
 after. Cell area is the flow's synthesized or placed standard-cell area.
 
@@ -30,4 +32,6 @@ b2fe073                      bench 14 of 14, mutants 26 of 30 and 20 of 20
 2481c91                      bench 14 of 14, mutants 28 of 30 and 20 of 20 (the
                              open-loop rate case catches the code-parameter
                              faults), coverage passes
+88c9734                      bench 16 of 16 (11 runs), lines 99.7%, branches
+                             98.7%, mutants 27 of 30 and 20 of 20 (run r08)
 ===========================  =====================================================

@@ -15,30 +15,32 @@ the slow corner on top of 5% OCV).
 
 The first routed layout (run r06, with violations) is in doc/images/pqr_routed.png.
 
-Placed floorplan, from run r03 (grey SRAMs: PREV, WEIGHT0 and WEIGHT1 west,
+Placed floorplan, from run r08 (grey SRAMs: PREV, WEIGHT0 and WEIGHT1 west,
 LEFT, WEIGHT2 and WEIGHT3 east, RATE south; blue predictor, light blue mapper,
 green neighbourhood, orange core control, red rate estimate and controller,
 purple register file, black bypass columns at the corridor).
 
 ## Targets and results
 
-Figures come from commit 4918f6f (RTL of b2fe073) unless the row says
-otherwise. Runs are described in runs/.
+Figures come from the commit or run that each row names; the routed rows
+(r05 to r07) are from the RTL of b2fe073, before two RTL changes. Runs are
+described in runs/.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | 1000 samples per 1000 cycles, any P | 1000 | bench run test=workload, `make function` on 9442d60 |
-| Core clock, setup at ss 1.60 V 100 C, aged | 12.5 ns, WNS >= 0 (trial bound -0.63 ns) | placed, ideal clocks: WNS 0.00, worst +0.86 ns, tightest loop stage +1.38 ns (r03); routed, sign-off: -0.311 ns on 32 endpoints (r07) | runs r03, r07 |
+| Throughput | 1000 samples per 1000 cycles, any P | 1000 | bench run test=workload, `make function` on 88c9734 |
+| Core clock, setup at ss 1.60 V 100 C, aged | 12.5 ns, WNS >= 0 (trial bound -0.63 ns) | placed, ideal clocks, clear arcs timed: +0.026 ns (r08); routed, sign-off: -0.311 ns on 32 endpoints (r07, older RTL) | runs r08, r07 |
+| Reset clear paths, ss aged | every clear meets the ports' and the other domain's budgets | placed: core clears to the ports +0.492 ns, to lite_clk +4.681 ns; lite clears to clk +1.960 ns | run r08, scripts/check_reset_paths.tcl |
 | Hold at ss, ideal clocks | >= 0 | +0.31 ns (placed) | run r03 |
 | Hold, fresh and aged | >= 0 at ss and ff | after the tree: ss +0.468 / +0.277, ff +0.089 / +0.042 ns (r05); routed: ss +0.217 / +0.037, ff -0.001 / -0.114 ns (r07) | scripts/hold_matrix.tcl |
 | Clock skew (clk, lite_clk, bypass_clk) | | ss 2.763, 0.022, 0.071 ns | run r05, scripts/clock_report.tcl |
 | Scan | ten chains by domain, flushed | 8 x 789-790 on clk, 156 on lite_clk, 260 on bypass_clk; shift simulation passes | run r05, tests/scan |
-| Reset | no control output unknown after reset | passes on the frozen RTL (9442d60); scan_out[0] and [2] unknown in the pre-freeze netlist | run r04, tests/reset |
-| Cells | about 36,000 (locked planned size 72,000) | 39,091 by stock mapping; 81,998 in the flow's netlist | run r01 |
-| Outline | 3:2 at 45% starting utilization | core 2872.2 x 1914.9 um (1.50), 45.0% start, 46.6% placed | flow checks, run r03 |
-| Testbench | every run passes | 9 of 9 runs, 14 of 14 items | `make function` on 9442d60 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | `make function` on 9442d60 |
-| Coverage | 90% of lines and branches | passes | `make function` on 9442d60 |
+| Reset | no control output unknown after reset | RTL: passes (17,250 samples) on 88c9734; scan_out[0] and [2] unknown in the routed netlist of r06 | runs r04, r08, tests/reset |
+| Cells | about 36,000 (locked planned size 72,000) | 39,091 by stock mapping (r01); 82,404 cells in the flow's netlist of the current RTL | runs r01, r08 |
+| Outline | 3:2 at 45% starting utilization | core 2872.2 x 1914.9 um (1.50), 48% placed with the SRAMs | flow checks, run r08 |
+| Testbench | every run passes | 11 of 11 runs, 16 of 16 items | `make function` on 88c9734 (run r08) |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | `make function` on 88c9734 |
+| Coverage | 90% of lines and branches | lines 99.7%, branches 98.7% | `make function` on 88c9734 |
 | Clock trunks on met3/met4 at 0.60 um | every trunk net | 391 trunk nets under the rule; the report fails on 1,273 met1/met2 jogs of 2 to 8 um at buffer pins | run r06, scripts/clock_trunks.py |
 | Slew, clock transition | 0.75 ns data, 0.40 ns clock (0.15 ns at tt pins) | 942 data pins over at ss (worst 4.30 ns); 53 clock pins over 150 ps at tt (224.6 ps) | run r07 |
 | Static IR drop | 3% per rail, fed at the edge pins | 0.42% on VDD at 161 mW (typical, workload activity) | run r07 |
@@ -46,30 +48,36 @@ otherwise. Runs are described in runs/.
 
 ## RTL freeze
 
-The RTL is frozen at commit 9442d60, whose last change reset the FIFO head
-and AXI4-Lite response registers after the four-state reset simulation found
-those outputs unknown. The frozen netlist has 479,334 um2 of standard cells
-(flow synthesis). At 45% starting utilization of standard cells and SRAMs,
-3:2, that gives a core of 2,868.1 x 1,912.2 um (5.48 mm2) and a die of
-2,912.3 x 1,955.7 um (5.70 mm2), which stands as a goal on die_area_um2 in
-signoff/pqr.toml. From here an RTL change needs a reason from a report, a
-review or a failing test.
+The RTL was first frozen at 9442d60. A second reading of the plan (review
+cases R13 to R17 in doc/design_review.rst) then changed it: the block is
+closed after a core reset until an apply, reset inputs are synchronized for
+assertion as well as release, the rate controller's dead band takes the
+cost of the step below on its lower side, the FIFO head registers reset
+only their flag bits, and the register file's write merge reads only the
+staging registers. The RTL is frozen again at 88c9734 (run r08). Its
+netlist has 485,187 um2 of standard cells (flow synthesis); at 45% starting
+utilization of standard cells and SRAMs, 3:2, that gives a core of
+2,872.2 x 1,914.9 um and a die of 2,916.4 x 1,958.4 um (5.71 mm2), the goal
+on die_area_um2 in signoff/pqr.toml. From here an RTL change needs a reason
+from a report, a review or a failing test.
 
 ## Status
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the review
-table (doc/design_review.rst), the reference model and its tests, the RTL at
-P_MAX = 3, the self-checking testbench with mutants and coverage, the
-constraints and generated grade set, and the flow through detailed placement,
-which meets setup at the aged slow corner with ideal clocks.
+table (doc/design_review.rst, R1 to R17), the reference model and its tests,
+the RTL at P_MAX = 3, the self-checking testbench with mutants and coverage,
+the constraints and generated grade set, and the flow through detailed
+placement, which meets setup at the aged slow corner with ideal clocks,
+clear arcs included.
 
 Open:
 
 - The block is not signed off. The first routed database and GDS (run r06,
-  from the RTL before the freeze) went through a whole `signoff run` in both
-  modes at every corner (run r07): 19 checks pass, and every failing item
-  stands in signoff/pending with its figure. The ECO stage has not run, and
-  the flow must be run again on the frozen RTL.
+  from the RTL of b2fe073) went through a whole `signoff run` in both modes
+  at every corner (run r07): 19 checks pass, and every failing item stands
+  in signoff/pending with its figure. The ECO stage has not run, and the
+  flow has not yet been taken past placement on the current RTL, so no
+  routed figure describes it.
 - The cell count: by the stock count P = 2 lies nearer 36,000 (34,883) than
   P = 3 (39,091). P_MAX stays 3 for the reasons in run r01.
 - The locked planned size (`cells = 72,000`) is twice the requirements'
@@ -77,7 +85,11 @@ Open:
   each full adder into several gates.
 - Two mutants survive in the limit-ready guard of the rate controller, which
   no input reaches because a line's decision always lands 48 slots before the
-  next line starts.
+  next line starts. A third, the lost reset of shadow_ny, cannot show: the
+  core is closed after every reset until an apply loads the shadow.
+- The clear-arc timing is checked at the slow corner only; hold through the
+  clear arcs at the fast corner is not checked by any script or by
+  sign-off, which leaves the clear arcs out.
 - Port registers (review finding R11): on the first tree 213 of the 214
   clk port registers sit behind clock gates and arrive 0.3 to 1.28 ns after
   the clk mean at the slow corner, so sign-off's port-skew check will fail
@@ -91,8 +103,8 @@ Open:
 - The rtl check on the pre-freeze netlist also flags one RATE macro input
   (u_mem_rate addr0[0]) besides the expected reset differences; it must be
   checked again on the frozen RTL's netlist.
-- CI takes about 55 minutes against an aim of 20, most of it in global
-  placement (42 minutes on eight threads).
+- CI takes about an hour against an aim of 20, most of it in global
+  placement (about 37 minutes on eight threads).
 - The level is flat, so there is no flat-timing script across levels.
 
 ## Building and testing
@@ -104,9 +116,9 @@ The test command, which CI runs (`.ci/run`), is
 It runs the model's tests, checks the generated cases and grade set for
 drift, runs `signoff` on the lock, design, bench, coverage and mutants, takes
 the flow through detailed placement (about an hour on eight threads), holds
-the placed design to the floorplan and scan targets, shows those checks
-failing on their bad cases, and runs `signoff run --early` on the placed
-database.
+the placed design to the floorplan and scan targets and times the reset
+clear paths (scripts/check_reset_paths.tcl), shows those checks failing on
+their bad cases, and runs `signoff run --early` on the placed database.
 
 Other targets: `make place` (the flow to detailed placement in build/flow),
 `make function` (the function checks alone).
