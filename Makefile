@@ -38,11 +38,10 @@ BACKEND_MAKE = $(MAKE) --no-print-directory -f flow/backend/Makefile
 backend: place
 	$(BACKEND_MAKE) import
 	$(BACKEND_MAKE) cts
-	# The stock global-route step stops in its incremental repair (GRT-0232);
-	# the plain route continues from the database it leaves behind.
-	-$(BACKEND_MAKE) grt
+	# The stock global-route step stops in its incremental repair (GRT-0232),
+	# so the project's own step routes and repairs with congestion allowed.
 	$(BACKEND_MAKE) grt-plain
-	$(BACKEND_MAKE) route ROUTE_ITERATIONS=4 ROUTE_ANTENNAS=0
+	$(BACKEND_MAKE) route
 	$(BACKEND_MAKE) finish
 	$(BACKEND_MAKE) eco
 	$(BACKEND_MAKE) views
