@@ -14,12 +14,13 @@ r05  4918f6f, b2fe073 RTL        global route       +0.06   0.00    +0.04 (flow)
 r06  a918f42, b2fe073 RTL        GDS                n/a     n/a     n/a             2            105 router  n/a
 r07  c0b615c config, r06 layout  whole sign-off     -0.311  n/a     -0.996 (shift)  2            42 deck     0.636 mm2
 r08  f837e71                     detailed place     +0.026  0.00    n/a             n/a          n/a         0.627 mm2
+r09  r08 layout, backend steps    global route       -0.06   -0.09   -0.03 (flow)    2            n/a         n/a
 ===  ==========================  =================  ======  ======  ==============  ===========  ==========  ==========
 
 WNS is setup at ss_100C_1v60 with the aged grade set: with ideal clocks and
 placement parasitics up to r03 and at r08 (there with the clear arcs
-timed), from the flow's report at r05, and from the sign-off run with
-extracted parasitics at r07. Overflow is the placer's
+timed), from the flow's report at r05 and r09, and from the sign-off run
+with extracted parasitics at r07. Overflow is the placer's
 routability estimate (tiles) at r02 and r03 and global routing's count
 after. Cell area is the flow's synthesized or placed standard-cell area.
 

@@ -30,7 +30,7 @@ described in runs/.
 |---|---|---|---|
 | Throughput | 1000 samples per 1000 cycles, any P | 1000 | bench run test=workload, `make function` on 88c9734 |
 | Core clock, setup at ss 1.60 V 100 C, aged | 12.5 ns, WNS >= 0 (trial bound -0.63 ns) | placed, ideal clocks, clear arcs timed: +0.026 ns (r08); routed, sign-off: -0.311 ns on 32 endpoints (r07, older RTL) | runs r08, r07 |
-| Reset clear paths, ss aged | every clear meets the ports' and the other domain's budgets | placed: core clears to the ports +0.492 ns, to lite_clk +4.681 ns; lite clears to clk +1.960 ns | run r08, scripts/check_reset_paths.tcl |
+| Reset clear paths, ss aged | every clear meets the ports' and the other domain's budgets | placed, ideal clocks: core clears to the ports +0.492 ns, to lite_clk +4.681 ns (r08); after global routing, propagated clocks: ports -0.002 ns, removal -0.207 ns (r09) | runs r08, r09, scripts/check_reset_paths.tcl |
 | Hold at ss, ideal clocks | >= 0 | +0.31 ns (placed) | run r03 |
 | Hold, fresh and aged | >= 0 at ss and ff | after the tree: ss +0.468 / +0.277, ff +0.089 / +0.042 ns (r05); routed: ss +0.217 / +0.037, ff -0.001 / -0.114 ns (r07) | scripts/hold_matrix.tcl |
 | Clock skew (clk, lite_clk, bypass_clk) | | ss 2.763, 0.022, 0.071 ns | run r05, scripts/clock_report.tcl |
@@ -75,9 +75,10 @@ Open:
 - The block is not signed off. The first routed database and GDS (run r06,
   from the RTL of b2fe073) went through a whole `signoff run` in both modes
   at every corner (run r07): 19 checks pass, and every failing item stands
-  in signoff/pending with its figure. The ECO stage has not run, and the
-  flow has not yet been taken past placement on the current RTL, so no
-  routed figure describes it.
+  in signoff/pending with its figure. The ECO stage has not run. On the
+  current RTL the flow has reached global routing (run r09: setup -0.06 ns,
+  hold -0.03 ns, overflow 2 in the flow's report), so no routed figure
+  describes it yet.
 - The cell count: by the stock count P = 2 lies nearer 36,000 (34,883) than
   P = 3 (39,091). P_MAX stays 3 for the reasons in run r01.
 - The locked planned size (`cells = 72,000`) is twice the requirements'
@@ -94,10 +95,13 @@ Open:
   clk port registers sit behind clock gates and arrive 0.3 to 1.28 ns after
   the clk mean at the slow corner, so sign-off's port-skew check will fail
   until they get a branch of their own. The clk skew is 2.76 ns at ss.
-- The stock global-route step stops at its incremental repair (GRT-0232),
-  so the slew, capacitance and antenna repairs after global routing are lost
-  (about 1,106 antenna nets). `make backend` continues with a plain global
-  route (flow/backend/global_route.tcl) until that is solved.
+- The stock global-route step stops at its incremental repair (GRT-0232)
+  on two met2 gcells above u_mem_prev. The project's own step
+  (flow/backend/global_route.tcl) keeps the slew, capacitance and timing
+  repairs by allowing that congestion in the incremental routes (run r09);
+  antenna repair still reroutes without it, so the 1,097 antenna nets are
+  left to the repair after detailed routing, which has not run at this
+  size.
 - Scan chain 0 holds no flop with a reset, and chain 2 ends on one without,
   so scan_out[0] and scan_out[2] are unknown after reset in functional mode.
 - The rtl check on the pre-freeze netlist also flags one RATE macro input
