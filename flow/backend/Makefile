@@ -32,12 +32,11 @@ cts:
 grt:
 	$(ORFS) SKIP_REPORT_METRICS=1 do-5_1_grt
 
-# Global routing again from the database that the stock step left when its
-# incremental routes stopped with GRT-0232
+# Global routing with the repairs, from the clock-tree database; the stock
+# step (grt) stops with GRT-0232 in its incremental routes.
 grt-plain:
 	rm -f $(RESULTS)/5_1_grt.odb
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/backend/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt \
-		PQR_GRT_FROM=5_1_grt-failed.odb
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/backend/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	test -f $(RESULTS)/5_1_grt.odb
 
 # ROUTE_ITERATIONS=6 ROUTE_ANTENNAS=0 gives a short run for a first database,
