@@ -2,7 +2,11 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 FRONT ?= $(ROOT)/build/flow
 WORK ?= $(ROOT)/build/backend
-NUM_CORES = 6
+# Thread counts are pinned: the tree, the placer's legalization and the
+# routers give the same result only at the same count. Run r11 built the tree,
+# global routing and the ECO on 8 threads and detailed routing on 10.
+override NUM_CORES := 8
+ROUTE_CORES := 10
 PQR_DESIGN ?= $(ROOT)/design.json
 
 RESULTS = $(WORK)/results/sky130hd/pqr/base
@@ -39,12 +43,13 @@ grt-plain:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/backend/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	test -f $(RESULTS)/5_1_grt.odb
 
-# ROUTE_ITERATIONS=6 ROUTE_ANTENNAS=0 gives a short run for a first database,
-# with the router's last repairs and antenna repair left to the ECO.
+# ROUTE_ITERATIONS=6 gives a short run for a first database. Antenna repair
+# is left to the ECO: ORFS's round after detailed routing stopped with
+# GRT-0183 on a trunk-rule clock net and lost the route (run r11).
 ROUTE_ITERATIONS ?= 64
-ROUTE_ANTENNAS ?= 1
+ROUTE_ANTENNAS ?= 0
 route:
-	$(ORFS) DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) SKIP_ANTENNA_REPAIR_POST_DRT=$(if $(filter 1,$(ROUTE_ANTENNAS)),0,1) \
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) SKIP_ANTENNA_REPAIR_POST_DRT=$(if $(filter 1,$(ROUTE_ANTENNAS)),0,1) \
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 finish:
