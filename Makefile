@@ -80,7 +80,7 @@ signoff: backend
 signoff-run:
 	$(SIGNOFF) -j $(NUM_CORES)
 
-own-checks: reset-sim scan-sim hold-matrix clock-report reset-paths checks-bad
+own-checks: reset-sim scan-sim hold-matrix aged-reports clock-report reset-paths checks-bad
 	$(BACKEND_MAKE) trunks
 	$(BACKEND_MAKE) trunks-bad
 

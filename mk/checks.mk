@@ -9,7 +9,7 @@ CHECKS_SRAM_LIB ?= build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.
 CHECKS_OPENROAD = PQR_ROOT=$(CURDIR) PQR_THREADS=$(CHECKS_THREADS) PQR_SRAM_LIB=$(CHECKS_SRAM_LIB) \
 	openroad -exit -no_init
 
-.PHONY: reset-sim reset-sim-rtl reset-sim-netlist scan-sim hold-matrix clock-report reset-paths checks-bad
+.PHONY: reset-sim reset-sim-rtl reset-sim-netlist scan-sim hold-matrix aged-reports clock-report reset-paths checks-bad
 
 # Reset simulation
 RESET_NETLIST ?= $(BACKEND_RESULTS)/6_final.v
@@ -42,6 +42,14 @@ hold-matrix:
 	mkdir -p $(CHECKS)/hold
 	PQR_ODB=$(HOLD_ODB) PQR_SPEF_SS=$(HOLD_SPEF_SS) PQR_SPEF_FF=$(HOLD_SPEF_FF) PQR_CLOCKS=$(HOLD_CLOCKS) \
 		PQR_PARASITICS=$(HOLD_PARASITICS) PQR_OUT=$(CHECKS)/hold $(CHECKS_OPENROAD) scripts/hold_matrix.tcl
+
+# Aged setup and hold reports
+# Setup at ss and hold at ss and ff, fresh and aged, in func and shift mode,
+# always from the extracted SPEF with the clock trees propagated.
+aged-reports:
+	mkdir -p $(CHECKS)/aged
+	PQR_ODB=$(HOLD_ODB) PQR_SPEF_SS=$(HOLD_SPEF_SS) PQR_SPEF_FF=$(HOLD_SPEF_FF) \
+		PQR_OUT=$(CHECKS)/aged $(CHECKS_OPENROAD) scripts/aged_reports.tcl
 
 # Clock report
 CLOCK_ODB ?= $(BACKEND_RESULTS)/6_final.odb
@@ -95,6 +103,9 @@ checks-bad:
 	! PQR_ODB=$(PLACED_ODB) PQR_PARASITICS=placement PQR_CLOCKS=propagated PQR_OUT=$(BAD)/hold \
 		$(CHECKS_OPENROAD) scripts/hold_matrix.tcl > $(BAD)/hold.log
 	grep -q "failing hold endpoints" $(BAD)/hold.log
+	! PQR_ODB=$(PLACED_ODB) PQR_PARASITICS=placement PQR_CLOCKS=propagated PQR_OUT=$(BAD)/aged \
+		$(CHECKS_OPENROAD) scripts/aged_reports.tcl > $(BAD)/aged.log
+	grep -q "aged_reports: FAIL: ff func aged hold slack -" $(BAD)/aged.log
 	! PQR_ODB=$(PLACED_ODB) PQR_OUT=$(BAD)/clock $(CHECKS_OPENROAD) scripts/clock_report.tcl > $(BAD)/clock.log
 	grep -q "clk has no clock tree" $(BAD)/clock.log
 	@echo "checks-bad: every check fails on its bad case"
