@@ -16,24 +16,115 @@ ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
 	FLOW_VARIANT=$(FLOW_VARIANT)
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: kit synth plan floorplan placement place check check-bad clean
+.PHONY: kit synth plan floorplan placement place check check-bad clean placement-sources \
+	do-kit do-synth do-plan do-floorplan do-placement
+
+# Stage stamps
+# A stage runs when one of its results is missing, its settings differ from
+# those of its last run or its stamp no longer matches the content of its
+# inputs. File dates never count. The sources of a stage include those of the
+# stage before it, so make -n shows every stage that an edit reaches. The ORFS
+# and PDK installs are not hashed, apart from the PDK files the kit is made
+# from. A do- target runs its stage unconditionally, and so does the next run
+# once the stage's stamp is removed.
+STAMP = $(PYTHON) $(ROOT)/flow/stamp.py
+STAMPS = $(WORK)/stamps/$(FLOW_VARIANT)
+STAGE_MAKE = $(MAKE) --no-print-directory -f $(ROOT)/flow/Makefile
+
+# stamp check
+define kept
+$(shell for file in $($1_results); do test -e $$file || { echo "$1: no $$file" >&2; exit 1; }; done; \
+	test "$$(cat $(STAMPS)/$1.settings 2>/dev/null)" = "$($1_settings)" || { echo "$1: settings changed" >&2; exit 1; }; \
+	$(STAMP) check $(STAMPS)/$1 -- $($1_inputs) && echo kept)
+endef
+
+# The old stamp goes before the work, so a stage that stops part way runs again.
+define run
+@rm -f $(STAMPS)/$1
+$(STAGE_MAKE) do-$1
+@$(STAMP) write $(STAMPS)/$1 -- $($1_inputs)
+@echo '$($1_settings)' > $(STAMPS)/$1.settings
+endef
+
+keep = @echo "$1: inputs unchanged, kept"
+stage = $(if $(call kept,$1),$(call keep,$1),$(call run,$1))
+
+# Files the stages read
+PDK = $(or $(PDK_ROOT),/opt/pdk)/sky130A
+SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+KIT = $(ROOT)/build/flow/kit
+CONFIG = $(ROOT)/flow/config.mk $(ROOT)/flow/backend.mk $(ROOT)/flow/design_files.py $(PQR_DESIGN)
+RTL = $(shell $(PYTHON) $(ROOT)/flow/design_files.py files $(PQR_DESIGN)) \
+	$(shell $(PYTHON) $(ROOT)/flow/design_files.py inc $(PQR_DESIGN))
+SDC = $(ROOT)/constraints/func.sdc $(ROOT)/constraints/grade_set.tcl /opt/signoff/sdc.tcl
+
+# kit
+kit_sources = $(ROOT)/constraints/make_grade_set.py $(PDK)/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib \
+	$(PDK)/libs.ref/sky130_sram_macros/lef/$(SRAM).lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+kit_inputs = $(kit_sources)
+kit_results = $(KIT)/$(SRAM)_TT_1p8V_25C.lib $(KIT)/$(SRAM).lef
 
 kit:
+	$(call stage,kit)
+
+do-kit:
 	$(PYTHON) $(ROOT)/constraints/make_grade_set.py
 
-synth: kit
-	$(ORFS) synth
+# synthesis
+# Results can differ with the thread count, so NUM_CORES is a setting.
+synth_sources = $(kit_sources) $(CONFIG) $(RTL) $(SDC)
+synth_inputs = $(synth_sources) $(kit_results)
+synth_results = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
+synth_settings = NUM_CORES=$(NUM_CORES)
 
-# The plan follows the synthesized netlist and is rewritten only when it
-# changes, so ORFS reruns the floorplan stages only then.
+synth: kit
+	$(call stage,synth)
+
+do-synth:
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# plan
+# The plan follows the synthesized netlist.
+plan_sources = $(synth_sources) $(addprefix $(ROOT)/flow/,floorplan.py pin_order.py pin_table.txt)
+plan_inputs = $(plan_sources) $(RESULTS)/1_2_yosys.v
+plan_results = $(addprefix $(PLAN)/,area.tcl bypass.tcl keepout.tcl macros.tcl pins.tcl plan.json)
+plan_settings = $(synth_settings)
+
 plan: synth
+	$(call stage,plan)
+
+do-plan:
 	$(PYTHON) $(ROOT)/flow/floorplan.py --netlist $(RESULTS)/1_2_yosys.v --out $(PLAN)
 
-floorplan: plan
-	$(ORFS) floorplan
+# floorplan
+floorplan_sources = $(plan_sources) \
+	$(addprefix $(ROOT)/flow/,size_floorplan.tcl scan_replace.tcl tapcell.tcl pdn.tcl supply_pins.tcl)
+floorplan_inputs = $(floorplan_sources) $(addprefix $(RESULTS)/,1_2_yosys.v 1_synth.odb 1_synth.sdc) $(PLAN)
+floorplan_results = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc
+floorplan_settings = $(plan_settings)
 
-placement: plan
-	$(ORFS) place
+floorplan: plan
+	$(call stage,floorplan)
+
+do-floorplan:
+	$(ORFS) do-floorplan
+
+# placement
+placement_sources = $(floorplan_sources) \
+	$(addprefix $(ROOT)/flow/,keep_pins.tcl pre_global_place.tcl pad_ties.tcl post_detail_place.tcl)
+placement_inputs = $(placement_sources) $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(PLAN)
+placement_results = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc
+placement_settings = $(floorplan_settings)
+
+placement: floorplan
+	$(call stage,placement)
+
+do-placement:
+	$(ORFS) do-place
+
+# The back end's import stage takes these as its own sources.
+placement-sources:
+	@echo $(placement_sources)
 
 place: placement
 	$(MAKE) --no-print-directory -f $(ROOT)/flow/Makefile check
@@ -75,4 +166,4 @@ check-bad:
 	@echo "check-bad: every check fails on its bad cases"
 
 clean:
-	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(PLAN) $(CHECKS)
+	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(PLAN) $(CHECKS) $(WORK)/stamps

@@ -17,10 +17,55 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 SHELL = /bin/bash
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: import cts grt grt-plain route finish spef eco views views-check trunks trunks-bad clean
+.PHONY: import cts grt grt-plain route finish spef eco views views-check trunks trunks-bad clean \
+	do-import do-cts do-grt-plain do-route do-spef do-eco do-views
+
+# Stage stamps
+# As in the front end, a stage runs when one of its results is missing, its
+# settings differ from those of its last run or its stamp no longer matches
+# the content of its inputs. File dates never count. The sources of a stage
+# include those of the stage before it, back to the RTL, so make -n shows
+# every stage that an edit reaches. A do- target runs its stage
+# unconditionally, and so does the next run once the stage's stamp is removed.
+STAMP = python3 $(ROOT)/flow/stamp.py
+STAMPS = $(WORK)/stamps
+STAGE_MAKE = $(MAKE) --no-print-directory -f $(ROOT)/flow/backend/Makefile
+
+# stamp check
+define kept
+$(shell for file in $($1_results); do test -e $$file || { echo "$1: no $$file" >&2; exit 1; }; done; \
+	test "$$(cat $(STAMPS)/$1.settings 2>/dev/null)" = "$($1_settings)" || { echo "$1: settings changed" >&2; exit 1; }; \
+	$(STAMP) check $(STAMPS)/$1 -- $($1_inputs) && echo kept)
+endef
+
+# The old stamp goes before the work, so a stage that stops part way runs again.
+define run
+@rm -f $(STAMPS)/$1
+$(STAGE_MAKE) do-$1
+@$(STAMP) write $(STAMPS)/$1 -- $($1_inputs)
+@echo '$($1_settings)' > $(STAMPS)/$1.settings
+endef
+
+keep = @echo "$1: inputs unchanged, kept"
+stage = $(if $(call kept,$1),$(call keep,$1),$(call run,$1))
+
+# The ORFS stages read the run-time SRAM views from the front end's kit.
+KIT = $(ROOT)/build/flow/kit
+FRONT_RESULTS = $(FRONT)/results/sky130hd/pqr/base
+# MAKEFLAGS is cleared so that the list also comes out under make -n.
+front_sources = $(shell MAKEFLAGS= $(MAKE) --no-print-directory -f $(ROOT)/flow/Makefile \
+	WORK=$(FRONT) PQR_DESIGN=$(PQR_DESIGN) FLOW_VARIANT=base placement-sources)
 
 # The placed stages come from the front end's work folder.
+import_sources = $(front_sources) $(KIT)
+import_inputs = $(import_sources) $(FRONT_RESULTS)/3_place.odb $(FRONT_RESULTS)/3_place.sdc $(FRONT_RESULTS) \
+	$(FRONT)/logs/sky130hd/pqr/base $(FRONT)/reports/sky130hd/pqr/base $(FRONT)/plan $(FRONT)/kit
+import_results = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(WORK)/plan
+
 import:
+	$(call stage,import)
+
+do-import:
 	mkdir -p $(RESULTS) $(LOGS) $(WORK)/reports/sky130hd/pqr/base
 	cp -p $(FRONT)/results/sky130hd/pqr/base/[123]_* $(RESULTS)/
 	cp -p $(FRONT)/logs/sky130hd/pqr/base/[123]_* $(LOGS)/
@@ -28,9 +73,19 @@ import:
 	rm -rf $(WORK)/plan $(WORK)/kit
 	cp -rp $(FRONT)/plan $(FRONT)/kit $(WORK)/
 
+# clock tree
+cts_sources = $(import_sources) $(addprefix $(ROOT)/flow/backend/,pre_cts.tcl scan_stitch.tcl post_cts.tcl clock_tree.tcl \
+	clock_leaves.tcl clock_balance.tcl)
+cts_inputs = $(cts_sources) $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(WORK)/plan
+cts_results = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(WORK)/scan_chains.txt
+cts_settings = NUM_CORES=$(NUM_CORES)
+
+cts:
+	$(call stage,cts)
+
 # The stock metrics report takes minutes a stage at this size; the hooks
 # print slack instead.
-cts:
+do-cts:
 	$(ORFS) SKIP_REPORT_METRICS=1 do-4_1_cts do-4_cts
 
 grt:
@@ -38,7 +93,16 @@ grt:
 
 # Global routing with the repairs, from the clock-tree database; the stock
 # step (grt) stops with GRT-0232 in its incremental routes.
+grt-plain_sources = $(cts_sources) $(addprefix $(ROOT)/flow/backend/,global_route.tcl pre_global_route.tcl clock_trunk_rule.tcl) \
+	$(ROOT)/constraints/clock_ndr.tcl
+grt-plain_inputs = $(grt-plain_sources) $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
+grt-plain_results = $(addprefix $(RESULTS)/,5_1_grt.odb 5_1_grt.sdc route.guide)
+grt-plain_settings = $(cts_settings)
+
 grt-plain:
+	$(call stage,grt-plain)
+
+do-grt-plain:
 	rm -f $(RESULTS)/5_1_grt.odb
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/backend/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	test -f $(RESULTS)/5_1_grt.odb
@@ -48,7 +112,16 @@ grt-plain:
 # GRT-0183 on a trunk-rule clock net and lost the route (run r11).
 ROUTE_ITERATIONS ?= 64
 ROUTE_ANTENNAS ?= 0
+route_sources = $(grt-plain_sources)
+route_inputs = $(route_sources) $(addprefix $(RESULTS)/,5_1_grt.odb 5_1_grt.sdc route.guide)
+route_results = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+route_settings = $(grt-plain_settings) ROUTE_CORES=$(ROUTE_CORES) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	ROUTE_ANTENNAS=$(ROUTE_ANTENNAS)
+
 route:
+	$(call stage,route)
+
+do-route:
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) SKIP_ANTENNA_REPAIR_POST_DRT=$(if $(filter 1,$(ROUTE_ANTENNAS)),0,1) \
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
@@ -76,11 +149,27 @@ trunks-bad:
 # Timing ECO on the routed database, as the eco flow variant
 ECO = $(WORK)/results/sky130hd/pqr/eco
 SPEF = $(WORK)/spef
+spef_sources = $(route_sources) $(ROOT)/flow/backend/extract.tcl
+spef_inputs = $(spef_sources) $(RESULTS)/5_route.odb
+spef_results = $(addprefix $(SPEF)/base/,ss_100C_1v60.spef tt_025C_1v80.spef ff_n40C_1v95.spef)
+spef_settings = $(route_settings)
+
 spef:
+	$(call stage,spef)
+
+do-spef:
 	PQR_ODB=$(RESULTS)/5_route.odb PQR_SPEF=$(SPEF)/base \
 		$(OPENROAD) -log $(WORK)/spef_base.log $(ROOT)/flow/backend/extract.tcl
 
+eco_sources = $(spef_sources) $(ROOT)/flow/backend/eco.tcl
+eco_inputs = $(eco_sources) $(RESULTS)/5_route.odb $(SPEF)/base
+eco_results = $(addprefix $(ECO)/,6_1_fill.odb 6_final.odb 6_final.sdc 6_final.gds)
+eco_settings = $(spef_settings)
+
 eco: spef
+	$(call stage,eco)
+
+do-eco:
 	mkdir -p $(ECO) $(WORK)/logs/sky130hd/pqr/eco $(WORK)/reports/sky130hd/pqr/eco
 	rm -f $(ECO)/6_1_fill.odb $(ECO)/6_1_fill.sdc
 	# ORFS's run target pipes into tee and loses the exit status: the database
@@ -110,8 +199,17 @@ VIEW_FILES = $(foreach view,$(LIBERTY_VIEWS),pqr_$(view).lib pqr_$(view)_early.l
 VIEW_OPENROAD = openroad -exit -no_init -threads 2
 space := $(subst ,, )
 VIEW_ENV = PQR_ROOT=$(ROOT) PQR_ODB=$(VIEW_ODB) PQR_SRAM_LIB=$(SRAM_LIB) PQR_SPEF=$(VIEWS) PQR_VIEWS=$(VIEWS)
+views_sources = $(eco_sources) \
+	$(addprefix $(ROOT)/flow/backend/,view_other.tcl view_sdc.tcl view_timing.tcl derate_sdf.py derate_liberty.py) \
+	$(ROOT)/constraints/shift.sdc $(ROOT)/scripts/check_abstract.py $(ROOT)/scripts/damage_abstract.py
+views_inputs = $(views_sources) $(VIEW_ODB) $(VIEW_GDS) $(SRAM_LIB)
+views_results = $(addprefix $(VIEWS)/,$(VIEW_FILES))
+views_settings = $(eco_settings) PARASITICS=$(PARASITICS)
 
 views:
+	$(call stage,views)
+
+do-views:
 	test -f $(VIEW_ODB) && test -f $(VIEW_GDS)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
@@ -150,4 +248,4 @@ views-check:
 	@echo "views-check: the abstracts match the block, and the check fails on the damaged copy"
 
 clean:
-	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(CHECKS)
+	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(CHECKS) $(STAMPS)
