@@ -18,7 +18,7 @@ SHELL = /bin/bash
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: import cts grt grt-plain route finish spef eco views views-check trunks trunks-bad clean \
-	do-import do-cts do-grt-plain do-route do-spef do-eco do-views
+	do-import do-cts do-grt-plain do-route do-spef do-eco do-eco-electrical do-views
 
 # Stage stamps
 # As in the front end, a stage runs when one of its results is missing, its
@@ -161,7 +161,7 @@ do-spef:
 	PQR_ODB=$(RESULTS)/5_route.odb PQR_SPEF=$(SPEF)/base \
 		$(OPENROAD) -log $(WORK)/spef_base.log $(ROOT)/flow/backend/extract.tcl
 
-eco_sources = $(spef_sources) $(ROOT)/flow/backend/eco.tcl
+eco_sources = $(spef_sources) $(addprefix $(ROOT)/flow/backend/,eco.tcl eco_common.tcl eco_electrical.tcl)
 eco_inputs = $(eco_sources) $(RESULTS)/5_route.odb $(SPEF)/base
 eco_results = $(addprefix $(ECO)/,6_1_fill.odb 6_final.odb 6_final.sdc 6_final.gds)
 eco_settings = $(spef_settings)
@@ -171,11 +171,21 @@ eco: spef
 
 do-eco:
 	mkdir -p $(ECO) $(WORK)/logs/sky130hd/pqr/eco $(WORK)/reports/sky130hd/pqr/eco
-	rm -f $(ECO)/6_1_fill.odb $(ECO)/6_1_fill.sdc
+	rm -f $(ECO)/eco_pass1.odb $(ECO)/6_1_fill.odb $(ECO)/6_1_fill.sdc
 	# ORFS's run target pipes into tee and loses the exit status: the database
-	# is written last, so its absence marks a failed round.
+	# is written last, so its absence marks a failed session.
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/backend/eco.tcl RUN_LOG_NAME_STEM=eco \
 		PQR_ECO_DB=$(RESULTS)/5_route.odb PQR_ECO_SPEF=$(SPEF)/base
+	test -f $(ECO)/eco_pass1.odb
+	$(MAKE) --no-print-directory -f $(ROOT)/flow/backend/Makefile do-eco-electrical
+
+# The second session repairs on the first session's extracted result.
+do-eco-electrical:
+	rm -rf $(ECO)/eco_pass1_spef $(ECO)/6_1_fill.odb $(ECO)/6_1_fill.sdc
+	PQR_ODB=$(ECO)/eco_pass1.odb PQR_SPEF=$(ECO)/eco_pass1_spef PQR_EXTRACT_CORNERS=ss_100C_1v60,ff_n40C_1v95 \
+		$(OPENROAD) -log $(WORK)/logs/sky130hd/pqr/eco/eco_extract.log $(ROOT)/flow/backend/extract.tcl
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/backend/eco_electrical.tcl RUN_LOG_NAME_STEM=eco_electrical \
+		PQR_ECO_DB=$(ECO)/eco_pass1.odb PQR_ECO_SPEF=$(ECO)/eco_pass1_spef
 	test -f $(ECO)/6_1_fill.odb
 	cp $(ECO)/6_1_fill.sdc $(ECO)/6_final.sdc
 	# The stock final report stops on a supply fault (PSM-0069), which

@@ -1,45 +1,49 @@
-# Timing ECO on the routed database
-# Runs through ORFS's run target for the platform's variables, and writes
-# 6_1_fill.odb and .sdc of the eco variant for the final stages. It starts
-# from the detailed route with its fill, so the base variant needs no final
-# stages of its own.
+# Timing ECO on the routed database, first session
+# Swaps cells the platform bars, splits leaf clock nets that spread too
+# far, buffers far outputs and the clock inputs, repairs on the routed
+# database's extracted parasitics, reroutes the touched nets and repairs
+# antennas. The result, eco_pass1.odb, is extracted again and goes to the
+# second session (eco_electrical.tcl).
 
-source $::env(SCRIPTS_DIR)/load.tcl
-set work $::env(RESULTS_DIR)
-file mkdir $work
+source $::env(PQR_ROOT)/flow/backend/eco_common.tcl
 
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(PQR_ECO_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-source $::env(PQR_SDC)
-set_propagated_clock [all_clocks]
-
-# Cell state before the edits
-set before {}
-foreach inst [[ord::get_db_block] getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-# Trunk rules off for the incremental routes
-# With the clock trunk rule on, the global router's incremental route after
-# antenna repair stopped with GRT-0183 (heap underflow in 3D maze routing)
-# on a leaf clock net and lost the detailed route (run r11). The rule comes
-# off for the ECO's routes and goes back on the same nets at the end; a
-# trunk net that the ECO reroutes keeps minimum-width wire, which the trunk
-# report shows.
-set trunk_rules {}
-foreach net [[ord::get_db_block] getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-        lappend trunk_rules [list $net $rule]
-        $net setNonDefaultRule NULL
-    }
-}
-puts "eco: trunk rule off on [llength $trunk_rules] nets"
-
+trunk_rules 0
 remove_fillers
 global_route -start_incremental
+
+# Cells the platform does not allow
+# The tree's repair before the clock tree ran without the platform's
+# dont-use list and placed a probec_p_8 in u_rate_estimate: its met5
+# shapes sit between two met5 straps (m5.2 spacing) and its supply pins
+# reach no rail (run r11). Each such buffer becomes a buf_8.
+set swapped 0
+set dont_use_patterns $::env(DONT_USE_CELLS)
+set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sky130_fd_sc_hd__probec?_p_8$} $master]} continue
+    if {![$inst swapMaster $buffer]} {
+        error "eco: [$inst getName] ($master) cannot become a buf_8"
+    }
+    incr swapped
+}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    foreach pattern $dont_use_patterns {
+        if {[string match $pattern $master]} {
+            error "eco: [$inst getName] is a $master, which the platform does not allow"
+        }
+    }
+}
+puts "eco: $swapped cells of the dont-use list swapped"
+
+# The leaf split and the output buffers come before any parasitics
+# estimate: net edits made after estimate_parasitics left insert_buffer
+# with an inconsistent parasitics state (EST-0104). The split reads the
+# slow corner's slews from the routed database's SPEF.
+read_spef -corner slow $::env(PQR_ECO_SPEF)/ss_100C_1v60.spef
+puts "eco: [split_leaf_nets 0.22 300] leaf clock nets split"
+puts "eco: [buffer_far_outputs 300] outputs take a buffer at the pin"
 
 # Clock inputs
 # The tree's root buffer stands at the tree's centre, up to 1.4 mm from the
@@ -49,10 +53,13 @@ global_route -start_incremental
 # same for every register of a clock, but clk's root wire is long and
 # lite_clk's short, so clk's root then takes pad stages back to lite_clk's
 # mean. This runs on placement estimates, before the SPEF files are read,
-# because the new nets have no extracted parasitics.
-set units [[ord::get_db_block] getDbUnitsPerMicron]
+# because the new nets have no extracted parasitics. The new nets are trunk
+# nets and take the trunk rule. insert_buffer adds a suffix to the names it
+# is given, so the new buffers are found by difference.
+set present {}
+foreach inst [$block getInsts] { dict set present [$inst getName] 1 }
 foreach port {clk lite_clk bypass_clk} {
-    set bterm [[ord::get_db_block] findBTerm $port]
+    set bterm [$block findBTerm $port]
     set net [$bterm getNet]
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     if {[llength $loads] != 1} {
@@ -64,7 +71,7 @@ foreach port {clk lite_clk bypass_clk} {
     set to [[[lindex $loads 0] getInst] getLocation]
     set distance [expr {(abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])) / double($units)}]
     set count [expr {int(ceil($distance / 500.0))}]
-    set core [[ord::get_db_block] getCoreArea]
+    set core [$block getCoreArea]
     for {set index $count} {$index >= 1} {incr index -1} {
         set fraction [expr {($index - 1.0) / $count}]
         set x [expr {[lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0])}]
@@ -80,7 +87,7 @@ foreach port {clk lite_clk bypass_clk} {
 estimate_parasitics -placement
 set pads 0
 set gap [expr {[mean_clock_arrival lite_clk slow] - [mean_clock_arrival clk slow]}]
-set root [[ord::get_db_block] findInst clkbuf_0_clk]
+set root [$block findInst clkbuf_0_clk]
 set location [lmap value [$root getLocation] {expr {double($value) / $units}}]
 while {$gap > 0.12 && $pads < 12} {
     insert_buffer -buffer_cell $::env(PQR_CLOCK_PAD_CELL) -net [[[$root findITerm A] getNet] getName] \
@@ -92,24 +99,26 @@ while {$gap > 0.12 && $pads < 12} {
 }
 puts [format "eco: clk root takes %d pad stages, now clk %.3f and lite_clk %.3f ns" $pads \
     [mean_clock_arrival clk slow] [mean_clock_arrival lite_clk slow]]
+foreach inst [$block getInsts] {
+    if {[dict exists $present [$inst getName]]} continue
+    lappend trunk_nets [[$inst findITerm X] getNet]
+    puts "eco: [[lindex $trunk_nets end] getName] takes the trunk rule"
+}
+trunk_rules 0
 
-# Parasitics by corner, extracted in a session of their own because
-# extract_parasitics drops the router's patches from the database.
-read_spef -corner slow $::env(PQR_ECO_SPEF)/ss_100C_1v60.spef
-read_spef -corner fast $::env(PQR_ECO_SPEF)/ff_n40C_1v95.spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance
+read_parasitics $::env(PQR_ECO_SPEF)
 
 # Repairs
-
-set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10
-# Clear arcs stay in the search, as in the flow.
+buffer_stuck_nets
+# Clear arcs stay in the search, as in the flow. Setup is repaired again
+# after hold: run r11's hold repair put two delay cells on a path from
+# u_rst_lite through a set pin into the clk registers, which then missed
+# setup by 0.563 ns in the reset-path check.
 set ::sta_preset_clear_arcs_enabled 1
-repair_timing -setup -setup_margin 0.0 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair -setup -setup_margin 0.0 -skip_buffer_removal
+repair -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair -setup -setup_margin 0.0 -skip_buffer_removal
 
 # Stubborn hold endpoints take a delay cell of their own. repair_timing
 # leaves removal checks alone, so a clear pin that the reset tree reaches
@@ -124,60 +133,9 @@ foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max
 }
 puts "eco: $stubborn delay cells on stubborn hold endpoints"
 
-# Only new and changed cells move in legalization.
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
-check_placement -verbose
-
-# Wires of every net on a new, resized or moved cell go, so the router
-# connects them afresh.
-set touched {}
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-    }
-}
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $touched] nets to reroute"
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-
-# Routing, then antennas
-# The database is saved between the two, so a failure in the antenna rounds
-# leaves a routed database behind.
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+legalize_and_route timing
 orfs_write_db $work/eco_routed.odb
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    repair_antennas -iterations 5 -ratio_margin 30
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+antenna_rounds timing
 
-foreach item $trunk_rules {
-    lassign $item net rule
-    $net setNonDefaultRule $rule
-}
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $work/6_1_fill.odb
-write_sdc -no_timestamp $work/6_1_fill.sdc
+trunk_rules 1
+orfs_write_db $work/eco_pass1.odb

@@ -32,8 +32,14 @@ if {$mode eq "global_route"} {
 } elseif {!$routed} {
     error "extract: $::env(PQR_ODB) has no detailed routes"
 } else {
+    # PQR_EXTRACT_CORNERS (comma-separated) limits the corners written.
+    set wanted {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
+    if {[info exists ::env(PQR_EXTRACT_CORNERS)]} {
+        set wanted [split $::env(PQR_EXTRACT_CORNERS) ,]
+    }
     set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
     foreach {corner model} {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} {
+        if {$corner ni $wanted} continue
         extract_parasitics -ext_model_file $rules.$model.calibre
         write_spef $::env(PQR_SPEF)/$corner.spef
     }

@@ -1,0 +1,60 @@
+# Timing ECO on the routed database, second session
+# The first session's reroutes, leaf splits and diodes change the wires and
+# clock arrivals that its repairs saw (its new nets had no parasitics), so
+# its result is extracted again and repaired once more here: slew and
+# capacitance, setup, hold, then routes and antennas as before.
+
+source $::env(PQR_ROOT)/flow/backend/eco_common.tcl
+# Clear arcs in the search for every repair of this session, as in the flow
+set ::sta_preset_clear_arcs_enabled 1
+
+trunk_rules 0
+global_route -start_incremental
+read_parasitics $::env(PQR_ECO_SPEF)
+
+# Repairs
+repair_design -slew_margin 10 -cap_margin 10
+buffer_stuck_nets
+repair -setup -setup_margin 0.0 -skip_buffer_removal
+repair -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair -setup -setup_margin 0.0 -skip_buffer_removal
+
+# Stubborn hold endpoints take a delay cell of their own. repair_timing
+# leaves removal checks alone, so a clear pin that the reset tree reaches
+# too soon after the clock edge gets one too; recovery has ns to spare.
+set stubborn 0
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0.0] {
+    set pin [$path pin]
+    if {![regexp {/(D|SCD|SCE|DE|RESET_B|SET_B)$} [get_full_name $pin]]} continue
+    insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins $pin \
+        -buffer_name eco_hold_$stubborn -net_name eco_hold_net_$stubborn
+    incr stubborn
+}
+puts "eco: $stubborn delay cells on stubborn hold endpoints"
+
+# Four trunk nets of the predictor's gated clocks kept wires from the first
+# session with pieces that the detailed router found unconnected, and its
+# connectivity check stopped the route (DRT-0206, 2 to 13 pins not
+# reached), with the trunk rule on or off for rerouted nets. Every trunk
+# net therefore loses its wire here and is routed whole under the rule.
+foreach net $trunk_nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [llength $trunk_nets] trunk nets to reroute whole"
+
+# The first session's antenna rounds left diodes beside some tie cells, so
+# the tie cells' padding would fail the legalizer's own check (DPL-0033).
+# No tie cell is added here, so the padding goes.
+legalize_and_route electrical 0
+antenna_rounds electrical
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+trunk_rules 1
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+restore_status
+check_placement
+
+orfs_write_db $work/6_1_fill.odb
+write_sdc -no_timestamp $work/6_1_fill.sdc
