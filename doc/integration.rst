@@ -89,6 +89,12 @@ Bypass              bypass_clk  7.2 ns    7.2 ns
 The minimum delay of every budget is 0 ns. The block is characterized with a
 sky130_fd_sc_hd__buf_2 driving each input and 20 fF on each output.
 
+The bypass outputs leave the second pipeline stage at the east edge of the
+central region and cross the 700 um corridor to the east pins, so each
+takes a buf_4 next to its pin. Without it the last buffer stood 1.25 mm
+from the pin on met1, and the Liberty abstract, which lumps the load at
+that buffer, read the clock-to-output up to 26 ps early at ss (run r11).
+
 Pins
 ----
 

@@ -627,6 +627,15 @@ sees the latest branch's 7.1 ns at ss. In return the repair after the tree
 needed 14 hold buffers, against 1,992 on the unbalanced tree of run r05. The insertion delay that the chip top must balance to is given per
 corner in the integration notes.
 
+Some leaf nets still spread too far for the 150 ps clock pin slew at tt: in
+run r11, 43 pins on 11 leaf nets of 5 to 21 sinks, driven by clkbuf_16
+buffers and spread over 500 to 1,480 um. The ECO splits each leaf net with
+a sink over 0.22 ns at ss (about 140 ps at tt) into groups of at most
+300 um by location. The first group keeps the leaf buffer, moved to its
+centre, and each other group gets a copy of it at its own centre, driven
+from the same parent net, so every register keeps the same number of
+stages.
+
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
 
