@@ -17,6 +17,8 @@ r08  f837e71                     detailed place     +0.026  0.00    n/a         
 r09  r08 layout, backend steps    global route       -0.06   -0.09   -0.03 (flow)    2            n/a         n/a
 r10  55bebbf, r09 database       detailed route     n/a     n/a     n/a             n/a          0 router    n/a
 r11  f805f97 to 6cef3e5          whole sign-off     +0.237  0.00    +0.086 (so)     16 (GRT)     10 deck     0.667 mm2
+r12  e3df86a, r11 routed db      whole sign-off     -0.047  -0.047  see record      16 (GRT)     see record  see record
+r13  f0da619, clean clone        detailed route     n/a     n/a     n/a             16 (GRT)     0 router    n/a
 ===  ==========================  =================  ======  ======  ==============  ===========  ==========  ==========
 
 WNS is setup at ss_100C_1v60 with the aged grade set: with ideal clocks and
@@ -26,8 +28,8 @@ with extracted parasitics at r07 and r11 (so: sign-off's hold). Overflow is the 
 routability estimate (tiles) at r02 and r03 and global routing's count
 after. Cell area is the flow's synthesized or placed standard-cell area.
 
-runs/signoff.csv holds the figures of run r11's whole sign-off run, written
-by ``signoff run --record``.
+runs/signoff.csv holds the figures of run r12's whole sign-off run, written
+by ``signoff run --record`` (run r11's are in the file's history).
 
 Function runs (signoff, --only lock,design,bench,coverage,mutants):
 

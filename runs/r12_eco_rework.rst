@@ -1,0 +1,183 @@
+ECO rework on the routed database of run r11
+============================================
+
+Run r12 takes run r11's detailed-routed database (base/5_route.odb, RTL
+88c9734) through a reworked ECO stage. The base stages are those of run
+r11, which a clean-checkout ``make signoff`` of f0da619 rebuilt byte for
+byte up to the routed database (run r13).
+
+Causes found in run r11's ECO database
+--------------------------------------
+
+Four of run r11's open faults had one cause each, and none of them was the
+one first written down.
+
+- **Grid, IR and the m5.2 markers.** The "buffer above RATE's halo" was a
+  sky130_fd_sc_hd__probec_p_8, which the platform's dont-use list bars
+  because it carries shapes on every metal. The repair in
+  ``flow/backend/pre_cts.tcl`` (after the core reset synchronizer moves)
+  runs repair_design before the flow has applied the dont-use list, and
+  picked it for ``u_rate_estimate/load_slew18559``. Its met5 shapes sat 1 um
+  from a VSS strap (m5.2) and joined no rail, which both the grid check and
+  the final report (PSM-0069) saw as a supply cut off. The row itself has
+  taps and rails like any other.
+- **Taps.** Run r11's ECO freed every LOCKED cell after its own
+  legalization, tap cells included, and each antenna round's legalization
+  then moved taps (103 in the row above RATE before, 92 after) and put
+  diodes more than 15 um from the nearest one.
+- **Open clock nets.** Nets that took a diode in an antenna round kept
+  their old wire while the global router gave them new guides; the detailed
+  router left four clock nets open without reporting a violation.
+- **Worst slew.** The o21ai_0 in ``u_predictor/g_product[4].u_tree`` (4.84
+  ns at ss) has no timing path through it at all: one input comes from a
+  tie cell across the boundary of the booth rows module, which synthesis
+  keeps as a hierarchy, so the logic downstream is constant. repair_design
+  skips untimed nets. 39 such nets were over their limits on r11's final
+  database.
+- **Abstract mismatch.** bypass_out_data[112] and [119] are driven by a
+  buffer 1.25 mm from the pin, mostly on met1 (2.1 kOhm). write_timing_model
+  lumps the load at that buffer and leaves out the wire's resistance, so the
+  abstract reads 0.02 pF of extra load as 12.5 ps where the block gives
+  37.6 ps (112 fall). The comparison in scripts/check_abstract.py is right;
+  the difference grows with the output wire's resistance on every output.
+- **Lite reset path.** The ECO's hold repair put two delay cells (1.28 ns
+  each) on a path from ``u_rst_lite`` through the set pin of
+  ``u_regfile/cfg_ns[5]`` into ``u_core/close_position[13]``, which then
+  missed setup by 0.563 ns in the reset-path check.
+- **Clock pin slew.** The 43 pins over 150 ps at tt all sit on leaf nets of
+  5 to 21 sinks driven by a clkbuf_16 and spread over 500 to 1,480 um.
+
+Changes to the ECO
+------------------
+
+
+The ECO is now two OpenROAD sessions with an extraction between them
+(``flow/backend/eco.tcl``, ``eco_electrical.tcl``, shared steps in
+``eco_common.tcl``):
+
+- Every cell's placement status is recorded at the start and put back
+  after each legalization; a legalization holds every cell but the new and
+  changed ones, and antenna repair holds every cell, so that only diodes
+  are placed.
+- The trunk rule is off while the global router works (GRT-0183) and on
+  while the detailed router works, so rerouted trunk nets get their 0.60 um
+  wire back. The ECO's new clock input and root pad nets take the rule.
+- Every net of a changed cell, and every net that takes a diode, loses its
+  wire before the detailed route, so it is routed whole.
+- The probec_p_8 becomes a buf_8; any other cell on the dont-use list stops
+  the ECO.
+- Leaf clock nets with a sink over 0.22 ns at ss are split by location
+  into groups of at most 300 um, each past the first driven by a copy of
+  the leaf buffer from the same parent (same number of stages).
+- Outputs whose driver stands more than 300 um from the pin take a buf_4
+  at the pin (the 128 bypass outputs).
+- Untimed nets still over a limit after repair_design take a buf_4 at the
+  driver.
+- Setup is repaired again after hold, buffer removal is left out
+  (GRT-0703 in a trial), and a repair_timing that stops is logged.
+- The second session repairs slew, capacitance, setup and hold again on
+  the extracted result of the first, then reroutes and repairs antennas.
+
+Two trials stopped before the run: net edits made after
+``estimate_parasitics`` left ``insert_buffer`` with an inconsistent
+parasitics state (EST-0104), so the leaf split and the pin buffers now come
+first; and ``repair_timing``'s buffer removal stopped with GRT-0703 (no
+segment at the pin position). In the one-session form of the script the
+second pass then stopped in the legalizer's own check (DPL-0033): the
+first pass's antenna rounds had left diodes beside tie cells, so the tie
+cells' padding no longer held. The second session legalizes without that
+padding, since it adds no tie cell. Its detailed route then stopped twice
+at the connectivity check, with the trunk rule on and with it off for
+rerouted nets::
+
+    Error: clknet_2_1_0_u_predictor\/stage_clock\[10\] 13 pin not visited #guides = 134
+    Error: checkConnectivity break, net clknet_0_u_predictor\/g_history\[2\].history_clock
+    [ERROR DRT-0206] checkConnectivity error.
+
+The four nets are trunk nets of the predictor's gated clocks, the same
+family as run r11's four open nets, and their wires from the first session
+had pieces the router could not reach. The second session now removes the
+wire of every trunk net and routes all 1,306 whole under the rule, which
+closed. Why those wires came out broken was not found.
+
+The run
+-------
+
+First session (eco.tcl, eight threads, 2 h 5 min)::
+
+    eco: 1 cells of the dont-use list swapped
+    eco: 11 leaf clock nets split
+    eco: 128 outputs take a buffer at the pin
+    eco: clk takes 3 input buffers over 1128 um
+    eco: bypass_clk takes 4 input buffers over 1552 um
+    eco: clk root takes 5 pad stages, now clk 7.397 and lite_clk 7.327 ns
+    worst slack max 0.66    worst slack min -0.58     (routed SPEF)
+    repair_design   283 slew and 54 capacitance violations, 116 buffers
+    eco: 39 untimed nets over their limits took a buffer at the driver
+    repair_timing   setup -0.501 -> +0.002 ns; hold -0.575 -> +0.016 ns
+    eco: timing: 799 cells changed, 1646 nets to reroute
+    detailed route  0 violations
+    antenna rounds  1,103 nets (7,007 diodes), 159 (1,953), 38 (684);
+                    0 router violations after each
+
+The repairs saw the new leaf and pin-buffer nets without parasitics. The
+extraction of the first session's result (ss and ff) read setup
+-0.51 ns and hold -0.22 ns (TNS -12.27 ns)::
+
+    worst slack max -0.51    worst slack min -0.22    tns max -12.27
+
+Second session (eco_electrical.tcl)::
+
+    repair_design   222 slew, 17 fanout and 15 capacitance violations, 169 buffers
+    repair_timing   setup 139 endpoints, -0.035 then +0.002 ns;
+                    hold 117 endpoints, 3 buffers, -0.162 ns left on removal
+                    at u_core/l7_band[1] RESET_B
+    eco: 2 delay cells on stubborn hold endpoints
+    eco: 1306 trunk nets to reroute whole
+    eco: electrical: 435 cells changed, 852 nets to reroute
+    detailed route  0 violations
+    antenna rounds  46 nets (598 diodes), 5 (203), 4 (99), then none;
+                    0 router violations after each
+
+The second session started at 01:18 and wrote 6_1_fill.odb at 02:55.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/pqr.toml --record -j 10`` on eco/6_final.odb and
+6_final.gds, started at 03:02 beside ``make views`` and the own checks::
+
+    PASS  placement    4 of 4      PASS  grid         7 of 7
+    PASS  antenna      1 of 1      PASS  routing      6 of 6
+    PASS  equiv        6 of 6      PASS  crossings    4 of 4
+    PASS  gatesim      22 of 22    PASS  macros       7 of 7
+    PASS  corners      12 of 12    PASS  sdc          24 of 24
+    PASS  constrained  19 of 19    PASS  exceptions   3 of 3
+    FAIL  slack        41 of 42: setup/func/ss_100C_1v60 -0.047 ns,
+                       m_recon_tready to u_core/m_recon_tvalid
+    FAIL  clocks       port_skew/func/ss/clk 0.651 ns (at most 0.5),
+                       u_core/l7_address[0]; slew at tt 205 ps on 4 pins
+    FAIL  parasitics   256 of 93,224 loaded nets with no or partial
+                       parasitics: the bypass outputs and the nets into
+                       their pin buffers
+    OPEN  electrical   557 slew pins at ss (worst 3.66 ns at antenna
+                       diodes), 17 capacitance pins
+
+The run read a pending list written before it started, so clocks, slack
+and parasitics failed on faults that had no row yet; the rows stand now.
+
+Against run r11, the placement, grid and antenna checks pass (the probe
+cell, the moved taps and the diodes beside them are gone), routing still
+passes, and the electrical and clock-slew figures fall. Three faults are
+new and come from the ECO itself:
+
+- The leaf split moved one port register of u_core's l7 clock 0.65 ns
+  later than the mean: the copy of the leaf buffer hangs on a long wire
+  from the parent net, which the split did not weigh.
+- The bypass outputs' pin buffers left 256 nets that extraction reads as
+  open, although the router and the routing check connect them. The
+  abstract check then fails by up to 150.6 ps on those outputs, worse than
+  the 26 ps that the buffers were meant to remove. The cause was not found
+  in this run.
+- The last reroute and antenna rounds cost 0.049 ns on an input-to-register
+  path after the second session's repair.
