@@ -31,14 +31,39 @@ registers that talk to the block's ports to the insertion delay below.
 ==========  ==================  ==================  =====================
 Clock       ss 100C aged        ff -40C fresh       Spread of registers
 ==========  ==================  ==================  =====================
-clk         7.09 ns             2.63 ns             0.38 ns ss, 0.14 ff
-lite_clk    7.32 ns             2.55 ns             0.03 ns ss, 0.02 ff
-bypass_clk  3.96 ns             1.47 ns             0.08 ns ss, 0.03 ff
+clk         7.14 ns             2.52 ns             1.41 ns ss, 0.47 ff
+lite_clk    7.11 ns             2.43 ns             0.03 ns ss, 0.01 ff
+bypass_clk  2.87 ns             1.05 ns             0.13 ns ss, 0.05 ff
 ==========  ==================  ==================  =====================
 
 These are mean arrivals at the registers, midway between early and late,
-after the clock tree with placement parasitics (run r11). The Liberty views
-carry the routed figures.
+on the ECO'd database with extracted parasitics (run r12,
+scripts/clock_report.tcl). clk's spread is over the plan's 0.5 ns there,
+because the ECO's leaf split left some registers late (run r12 record).
+The Liberty views carry the same figures.
+
+Timing reports
+--------------
+
+scripts/aged_reports.tcl reports setup at ss and hold at ss and ff, fresh
+and aged, in both modes, on the final database with extracted parasitics.
+On run r12 (worst slack in ns, failing endpoints in brackets):
+
+==============  =====  =====  ===============  ===========
+Corner          Mode   Age    Setup            Hold
+==============  =====  =====  ===============  ===========
+ss 100C         func   fresh  0.756            0.347
+ss 100C         func   aged   -0.043 (1)       0.074
+ss 100C         shift  fresh  18.204           0.347
+ss 100C         shift  aged   17.229           0.230
+ff -40C         func   fresh                   0.099
+ff -40C         func   aged                    0.032
+ff -40C         shift  fresh                   0.099
+ff -40C         shift  aged                    0.047
+==============  =====  =====  ===============  ===========
+
+The aged setup report is not clean: one input-to-register path,
+m_recon_tready to u_core/m_recon_tvalid, misses by 0.043 ns.
 
 Resets
 ------

@@ -181,3 +181,52 @@ new and come from the ECO itself:
   in this run.
 - The last reroute and antenna rounds cost 0.049 ns on an input-to-register
   path after the second session's repair.
+
+Own checks on the ECO database
+------------------------------
+
+``make -k reset-sim-netlist scan-sim hold-matrix aged-reports clock-report
+reset-paths`` with the SPEF files of ``make views``::
+
+    RESET SIM PASS: 17250 samples, none unknown
+    SCAN SIM PASS: 10 chains, 1050 shifts
+    ss_100C_1v60          0.347 ns     0 fail    0.074 ns     0 fail
+    ff_n40C_1v95          0.099 ns     0 fail    0.032 ns     0 fail
+    hold_matrix: PASS
+
+    corner         mode   age     setup WNS  failing   hold WNS  failing  status
+    ss_100C_1v60   func   fresh       0.756        0      0.347        0  clean
+    ss_100C_1v60   func   aged       -0.043        1      0.074        0  FAIL
+    ss_100C_1v60   shift  fresh      18.204        0      0.347        0  clean
+    ss_100C_1v60   shift  aged       17.229        0      0.230        0  clean
+    ff_n40C_1v95   func   fresh           -        -      0.099        0  clean
+    ff_n40C_1v95   func   aged            -        -      0.032        0  clean
+    ff_n40C_1v95   shift  fresh           -        -      0.099        0  clean
+    ff_n40C_1v95   shift  aged            -        -      0.047        0  clean
+    aged_reports: FAIL: ss func aged setup slack -0.043 ns, 1 failing endpoints,
+    worst at u_core/m_recon_tvalid$_DFF_PN0_/D
+
+Worst aged setup path (ss func aged), its end::
+
+    0.102    0.003   18.874 ^ u_core/m_recon_tvalid$_DFF_PN0_/CLK (sky130_fd_sc_hd__sdfrtp_1)
+            -0.375   18.499   clock uncertainty
+            -0.658   17.840   library setup time
+                    -17.884   data arrival time
+                     -0.043   slack (VIOLATED)
+
+    clock      corner      min     mean      max     skew   sinks
+    clk        ss        6.783    7.141    8.193    1.410    6338
+    lite_clk   ss        7.104    7.114    7.132    0.028     156
+    bypass_clk ss        2.800    2.867    2.933    0.133     260
+    clk        ff        2.363    2.515    2.828    0.465    6338
+    clock_report: PASS
+
+The clock report prints PASS with clk's skew at 1.410 ns: it does not hold
+the skew to the plan's 0.5 ns, which is a gap in the script. The skew
+comes from the leaf splits (0.447 ns on run r11's ECO database). The reset
+path check, the clock trunk report and the bad cases were still running
+when this record was written; their logs are build/logs/own_r12.log,
+trunks_r12.log and checks_bad_r12.log on the build machine, and they are
+not recorded here. ``make views`` wrote every view; its comparison fails
+(worst 150.6 ps at ss aged, bypass_out_data[9]; tt 31.6 ps, ff fresh 18.3
+ps).

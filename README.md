@@ -11,44 +11,48 @@ flat level, `pqr`, on sky130hd with seven sky130_sram_2kbyte_1rw1r_32x512_8
 SRAMs, and it is closed against an aged grade set (8% late derate on cells at
 the slow corner on top of 5% OCV).
 
-![Placed floorplan by unit](doc/images/pqr_placed.png)
+![Routed layout, run r12](doc/images/pqr_routed.png)
 
-The first routed layout (run r06, with violations) is in doc/images/pqr_routed.png.
+Routed layout of run r12 (2.92 x 1.96 mm): PREV, WEIGHT0 and WEIGHT1 west,
+LEFT, WEIGHT2 and WEIGHT3 east, RATE south, the logic in the central region
+and the bypass bus crossing the corridor between the SRAM columns. The placed
+floorplan by unit is in doc/images/pqr_placed.png.
 
-Placed floorplan, from run r08 (grey SRAMs: PREV, WEIGHT0 and WEIGHT1 west,
-LEFT, WEIGHT2 and WEIGHT3 east, RATE south; blue predictor, light blue mapper,
-green neighbourhood, orange core control, red rate estimate and controller,
-purple register file, black bypass columns at the corridor).
+**The block is not signed off.** The last whole `signoff run --record`
+(run r12, on the ECO'd database of the frozen RTL) gave SIGNOFF FAIL; what
+failed is listed below and in signoff/pending.
 
 ## Targets and results
 
-Figures come from the run that each row names (runs/), at commit 146b095
-and later of this branch. The routed rows come from run r11, the first
-routed and ECO'd layout of the frozen RTL (88c9734), judged by `signoff
-run` on its detailed-routed database before and after the ECO.
+Figures come from the run that each row names (runs/). The routed rows come
+from run r12: run r11's detailed-routed database of the frozen RTL
+(88c9734) through the two-session ECO of commit e3df86a, judged by the
+whole `signoff run --record` (runs/signoff.csv) and the project's own
+scripts on the ECO's database.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | 1000 samples per 1000 cycles, any P | 1000 | bench run test=workload, `make function` on 88c9734 |
-| Core clock, setup at ss 1.60 V 100 C, aged | 12.5 ns, WNS >= 0 | sign-off's slack check passes in both modes at every corner after the ECO (+0.487 ns before it) | run r11, sign-off |
-| Hold, fresh and aged, ss and ff | >= 0 | sign-off: passes in both modes at every corner; hold matrix after the ECO: ss +0.486 / +0.220, ff +0.085 / +0.027 ns (fresh / aged) | run r11, scripts/hold_matrix.tcl |
-| Reset clear paths | every clear meets the ports' and the other domain's budgets, hold and removal at ff | after the tree: clears to the ports +0.130 ns at ss aged, removal +0.077 ns at ss and +0.001 ns at ff aged | run r11, scripts/check_reset_paths.tcl |
-| Clock skew (clk) | 0.5 ns at ss (plan) | routed, after the ECO: 0.447 ns at ss aged, 0.156 ns at ff (0.379 and 0.136 after the tree) | run r11, scripts/clock_report.tcl |
-| Port skew | sign-off's port registers near the mean | passes | run r11, sign-off |
-| Clock pin slew | 150 ps at tt | 430 ps on 43 of 6,754 clock pins after the ECO (584 ps before) | run r11, sign-off |
-| Data slew and capacitance | 0.75 ns; Liberty limits | after the ECO: 1,025 pins over at ss (worst 4.84 ns; 499 before, the antenna diodes added load), 14 over capacitance (54 before; SRAM dout1 up to 88 fF) | run r11, sign-off |
-| Scan | ten chains by domain, flushed, every scan_out known after reset | 8 x 791 to 794 on clk, 156 on lite_clk, 260 on bypass_clk; each chain ends on a flop with a reset | run r11 (scan_stitch) |
-| Reset | no control output unknown after reset | RTL and final netlist pass (17,250 samples) | run r11, tests/reset |
+| Throughput | 1 sample per cycle, any P | 1000 samples per 1000 cycles | bench run test=workload, `make function` on 88c9734 |
+| Core clock, setup at ss 1.60 V 100 C, aged | 80 MHz (12.5 ns), 375 ps setup uncertainty | -0.047 ns on one endpoint at ss in func mode (m_recon_tready to u_core/m_recon_tvalid); every other setup item passes in both modes at every corner (run r11: +0.237 ns) | run r12, sign-off (slack) |
+| Hold at ss and ff, fresh and aged, 50 ps uncertainty | >= 0 | hold items pass in both modes at every corner; hold matrix ss +0.347 / +0.074, ff +0.099 / +0.032 ns (fresh / aged) | run r12, sign-off and scripts/hold_matrix.tcl |
+| Clean aged setup and hold reports | every corner, mode and age clean | fails on one report: ss func aged setup -0.043 ns (u_core/m_recon_tvalid); the other eleven are clean (summary in runs/r12_eco_rework.rst) | run r12, scripts/aged_reports.tcl |
+| AXI4-Lite clock, bypass clock | 40 MHz synchronous to clk; 62.5 MHz asynchronous | lite_clk timed as synchronous, bypass_clk joins neither (crossings check passes) | run r12, sign-off |
+| Modes, scan and clock gating | func and shift at 20 MHz; full scan; clock gating | both modes timed; 10 chains flushed on the final netlist; 77 clock gates | run r12, tests/scan |
+| Port budgets | samples 5.0, previous line 6.8, count 5.6, indices 5.0, reconstructed 6.8, AXI4-Lite 12.5, bypass 7.2 ns | constrained as specified in constraints/func.sdc (sdc and constrained checks pass); port skew on clk fails on one register, 0.651 ns against 0.5 ns | run r12, sign-off |
+| Maximum transition | 0.75 ns data, 0.40 ns clock | 557 pins over their slew limit at ss (worst 3.66 ns, at antenna diodes on long data nets) and 17 over capacitance | run r12, sign-off (electrical) |
+| Clock trunks on met3/met4 at twice minimum width | every clock net above the leaf buffers; a report that fails on any deviation | fails (see signoff/pending and the run records; 2,215 deviations on run r11 before its ECO) | run r12, scripts/clock_trunks.py |
+| Outline | 3:2 at 45% starting utilization, fixed at RTL freeze | 2,916.4 x 1,958.4 um = 5,711,478 um2; die_area goal (sign-off goal) passed in run r11 on the same outline | run r12, sign-off |
+| Pin edges | samples, previous line, AXI4-Lite north; coder, count, reconstructed south; bypass in west, out east | held by the floorplan check to flow/pin_table.txt | CI, placed checks |
+| Layers | signals met1 to met4, power met4 and met5 | signals on met1 to met4, power on met4 and met5; the routing check passes | run r12, sign-off (routing) |
+| Static IR drop | 3% per rail, 6 mW per SRAM | 0.42% on VDD at 161 mW in run r07; run r11 and r12 grid figures in runs/signoff.csv | run r12, sign-off (ir) |
 | Cells | about 36,000 (locked planned size 72,000) | 39,091 by stock mapping (r01); 82,404 cells in the flow's netlist | runs r01, r08 |
-| Outline | die at most 5,711,478 um2, 3:2 at 45% starting utilization | 2,916.4 x 1,958.4 um = 5,711,478 um2, held by flow/floorplan.py; sign-off's die_area goal passes | run r11, sign-off |
-| Testbench | every run passes | 11 of 11 runs, 16 of 16 items | `make function` on 88c9734 (run r08) |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | `make function` on 88c9734 |
-| Coverage | 90% of lines and branches | lines 99.7%, branches 98.7% | `make function` on 88c9734 |
-| Equivalence, RTL match | proved | equiv 6 of 6, rtl 7 of 7 (every SRAM input proved) | run r11, sign-off |
-| Clock trunks on met3/met4 at 0.60 um | every trunk net | 5,601 deviations after the ECO (2,215 on 907 of 1,296 trunk nets before it) | run r11, scripts/clock_trunks.py |
-| Routing | no open, short or rule violation | router: 0 after the full schedule; sign-off after the ECO: 4 clock pad-chain nets open and 6 met3 minimum-area markers | runs r10, r11 |
-| Antennas, DRC, LVS | clean | antennas pass after the ECO (1,029 nets to 0); DRC and LVS in the running whole sign-off run | run r11 |
-| Static IR drop | 3% per rail, fed at the edge pins | 0.42% on VDD at 161 mW (run r07, older layout) | run r07 |
+| Clock skew (clk), plan | 0.5 ns at ss | 1.410 ns at ss (6.78 to 8.19 ns), 0.465 ns at ff; run r11 had 0.447 and 0.156 ns before the ECO split its leaf nets | run r12, scripts/clock_report.tcl |
+| Clock pin slew, sign-off | 150 ps at tt | 205 ps on 4 of 6,754 clock pins (430 ps on 43 in run r11) | run r12, sign-off (clocks) |
+| Reset | no control output unknown after reset; clear paths timed | reset simulation on the final netlist passes (17,250 samples); scan simulation passes (10 chains) | run r12, tests/reset, scripts/check_reset_paths.tcl |
+| Routing, antennas, DRC, LVS | clean | routing 6 of 6 and LVS 10 of 10 pass, antennas pass; DRC in runs/signoff.csv | run r12, sign-off |
+| Testbench, mutants, coverage | every run; 85% of 30 and 70% of 20 mutants; 90% lines and branches | 11 of 11 runs, 16 of 16 items; mutants 27 of 30 and 20 of 20; lines 99.7%, branches 98.7% | `make function` on 88c9734 (run r08) |
+| Equivalence, RTL match | proved | equiv 6 of 6, rtl 7 of 7 | run r12, sign-off |
+| Hand-off abstracts | within 20 ps of the block | fails: 150.6 ps late at ss aged on bypass_out_data[9], whose nets read partial parasitics (run r11: 26 ps) | run r12, scripts/check_abstract.py |
 
 ## RTL freeze
 
@@ -72,33 +76,32 @@ table (doc/design_review.rst, R1 to R17), the reference model and its tests,
 the RTL at P_MAX = 3 (the smallest setting at which every weight memory
 serves, run r01), the self-checking testbench with mutants and coverage,
 the constraints and generated grade set, the flow through detailed
-placement, and a balanced clock tree (run r11: clk skew 0.38 ns at ss aged
-and 0.14 ns at ff, against 2.85 ns before, with 14 hold buffers after the
-tree). The rtl check proves every SRAM input of the frozen netlist equal to
-the RTL (u_mem_rate addr0[0] included, run r11). Scan chains end on a flop
-with a reset, and the reset-path check passes at ss aged and at ff fresh
-and aged after the tree (run r11). CI takes 18 minutes.
+placement, a balanced clock tree (run r11), and a routed database that a
+clean checkout rebuilds byte for byte (run r13, 2 h 17 min to the detailed
+route). Flow stages rerun only when their inputs' content changes
+(flow/stamp.py). CI takes 17 minutes from a clean clone.
 
-Open:
+The block is not signed off. Run r12's whole sign-off run is the current
+record (runs/r12_eco_rework.rst, runs/signoff.csv). Against run r11 it
+closes the grid, placement (taps), antenna and routing checks, and brings
+clock pin slew from 43 pins at 430 ps to 4 pins at 205 ps and data slew
+from 1,025 to 557 pins at ss. Open, each with its figure in signoff/pending:
 
-- The block is not signed off. Run r11 is the first routed and ECO'd
-  layout of the frozen RTL. Its whole sign-off run with --record
-  (runs/signoff.csv) gave SIGNOFF FAIL with 18 checks passing, setup
-  +0.237 ns and hold +0.086 ns in both modes at every corner, and LVS clean
-  but for four clock pad-chain nets that the ECO's reroute left open. Every
-  remaining fault stands in signoff/pending with its figure and cause. On the final
-  netlist the reset simulation (17,250 samples, no control output unknown)
-  and the scan shift simulation (10 chains) pass.
-- One buffer above RATE's halo is cut off from VDD (its rail reaches only a
-  met5 piece), which stops the stock final report (PSM-0069) and fails
-  sign-off's grid check.
-- SRAM read-data pins: the capture registers now stand at the pins, but the
-  top SRAMs' read ports face the 40 um strip at the north edge, where the
-  global router detours the short nets and repair puts wire buffers back
-  (pins at 0.13 to 0.18 pF against 0.03 pF after global routing, run r11).
-- Clock trunk report: the ECO takes the trunk rule off its own reroutes to
-  avoid GRT-0183, and the detailed router leaves met1/met2 jogs at buffer
-  pins (run r06); the report fails until both are fixed.
+- Setup at ss in func mode misses by 0.047 ns on one endpoint,
+  m_recon_tready to u_core/m_recon_tvalid, after the ECO's last reroute.
+- Port skew on clk: u_core/l7_address[0] arrives 0.651 ns after the mean
+  (limit 0.5 ns), and clk's skew at ss grew from 0.447 ns to 1.410 ns:
+  the ECO's leaf split hangs each copy of a leaf buffer on a long wire from
+  the parent net, which it did not weigh. scripts/clock_report.tcl reports
+  the skew but does not hold it to the plan's 0.5 ns, so it still prints
+  PASS; that is a gap in the script.
+- Parasitics: 256 nets, the bypass outputs and the nets into their pin
+  buffers, read as having no or partial parasitics, although the routing
+  check passes on them. The cause was not found.
+- Electrical: 557 slew pins at ss (worst 3.66 ns, on antenna diodes of long
+  nets) and 17 capacitance pins; clock pin slew 4 pins at tt.
+- Clock trunk report: fails (see the run record); the pad-chain links
+  within one global-route cell and the jogs at the pins remain.
 - The locked planned size (`cells = 72,000`) is twice the requirements'
   figure of about 36,000. It matches the flow's way of counting, which maps
   each full adder into several gates.
@@ -106,8 +109,12 @@ Open:
   no input reaches because a line's decision always lands 48 slots before the
   next line starts. A third, the lost reset of shadow_ny, cannot show: the
   core is closed after every reset until an apply loads the shadow.
-- Detailed routing with its antenna rounds takes about 2.5 hours (run r10),
-  so a rebuild of every result (`make signoff`) takes about five.
+- The repair before the clock tree (flow/backend/pre_cts.tcl) runs
+  repair_design without the platform's dont-use list. The ECO swaps the one
+  cell it placed (a probec_p_8); the next full run should apply the list
+  there.
+- No release has been made: no clean-checkout `make signoff` has run to its
+  end (run r13 stopped at the ECO), and the block is not signed off.
 - The level is flat, so there is no flat-timing script across levels.
 
 ## Building and testing
@@ -122,7 +129,8 @@ while the flow takes the design through detailed placement. The placed design
 is held to the floorplan and scan targets, its reset clear paths are timed
 (scripts/check_reset_paths.tcl), each of these checks is shown failing on its
 bad case, and `signoff run --early` runs on the placed database. CI runs at
-most 12 threads, and a run from a clean clone took 18 minutes.
+most 12 threads, and a run from a clean clone of commit 3350961 took 17
+minutes.
 
 CI places the design in its own flow variant (build/flow/results/sky130hd/pqr/ci),
 whose global placement is not routability-driven and whose scan flops keep
@@ -131,12 +139,22 @@ placement (`make place`, which `make backend` starts from) keeps every quality
 setting.
 
 Other targets: `make place` (the flow to detailed placement in build/flow),
-`make function` (the function checks alone).
+`make function` (the function checks alone), `make backend` (clock tree,
+routing, the two-session ECO and the hand-off views in build/backend) and
+`make signoff`, which rebuilds every result from a clean checkout and runs
+the whole sign-off run and the project's own checks (reset and scan
+simulation, hold matrix, aged reports, clock report, reset paths, clock
+trunk report, each with its bad case). A stage runs again only when the
+content of its inputs changes. From an empty build folder `make signoff`
+takes about six hours (run r13 reached the routed database in 2 h 17 min;
+the ECO took 3 h 47 min in run r12 on a busy machine (two sessions of
+2 h 5 min and 1 h 37 min with an extraction between), and the whole sign-off
+run about an hour).
 
 ## Tools
 
-- `signoff`, the installed sign-off command, which judges every check; the
-  project never copies or wraps it.
+- `signoff`, the installed sign-off command (version 1.6d), which judges
+  every check and is required; the project never copies or wraps it.
 - OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys (read_slang).
 - Verilator 5 and Icarus Verilog.
 - KLayout with its Python module, for the layout picture.
