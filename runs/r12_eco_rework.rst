@@ -223,10 +223,14 @@ Worst aged setup path (ss func aged), its end::
 
 The clock report prints PASS with clk's skew at 1.410 ns: it does not hold
 the skew to the plan's 0.5 ns, which is a gap in the script. The skew
-comes from the leaf splits (0.447 ns on run r11's ECO database). The reset
-path check, the clock trunk report and the bad cases were still running
-when this record was written; their logs are build/logs/own_r12.log,
-trunks_r12.log and checks_bad_r12.log on the build machine, and they are
-not recorded here. ``make views`` wrote every view; its comparison fails
-(worst 150.6 ps at ss aged, bypass_out_data[9]; tt 31.6 ps, ff fresh 18.3
-ps).
+comes from the leaf splits (0.447 ns on run r11's ECO database).
+
+The reset-path check misses by 0.006 ns (u_rst_lite to
+u_core/close_position[10] D; -0.563 ns on run r11's ECO database, so the
+setup repair after hold helped but did not close it); the core clears pass
+(ports +0.403 ns, removal +0.074 ns) and the ff runs did not start. The
+clock trunk report fails on 3,661 deviations (5,601 on run r11's ECO
+database) and fails on its bad case. ``make views`` wrote every view; its
+comparison fails (worst 150.6 ps at ss aged, bypass_out_data[9]; tt 31.6
+ps, ff fresh 18.3 ps). The bad cases of the other own checks were still
+running when this record was written.

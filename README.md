@@ -40,7 +40,7 @@ scripts on the ECO's database.
 | Modes, scan and clock gating | func and shift at 20 MHz; full scan; clock gating | both modes timed; 10 chains flushed on the final netlist; 77 clock gates | run r12, tests/scan |
 | Port budgets | samples 5.0, previous line 6.8, count 5.6, indices 5.0, reconstructed 6.8, AXI4-Lite 12.5, bypass 7.2 ns | constrained as specified in constraints/func.sdc (sdc and constrained checks pass); port skew on clk fails on one register, 0.651 ns against 0.5 ns | run r12, sign-off |
 | Maximum transition | 0.75 ns data, 0.40 ns clock | 557 pins over their slew limit at ss (worst 3.66 ns, at antenna diodes on long data nets) and 17 over capacitance | run r12, sign-off (electrical) |
-| Clock trunks on met3/met4 at twice minimum width | every clock net above the leaf buffers; a report that fails on any deviation | fails (see signoff/pending and the run records; 2,215 deviations on run r11 before its ECO) | run r12, scripts/clock_trunks.py |
+| Clock trunks on met3/met4 at twice minimum width | every clock net above the leaf buffers; a report that fails on any deviation | fails: 3,661 deviations (5,601 on run r11's ECO database); it also fails on its bad case, as it must | run r12, scripts/clock_trunks.py |
 | Outline | 3:2 at 45% starting utilization, fixed at RTL freeze | 2,916.4 x 1,958.4 um = 5,711,478 um2; die_area goal (sign-off goal) passed in run r11 on the same outline | run r12, sign-off |
 | Pin edges | samples, previous line, AXI4-Lite north; coder, count, reconstructed south; bypass in west, out east | held by the floorplan check to flow/pin_table.txt | CI, placed checks |
 | Layers | signals met1 to met4, power met4 and met5 | signals on met1 to met4, power on met4 and met5; the routing check passes | run r12, sign-off (routing) |
@@ -48,7 +48,7 @@ scripts on the ECO's database.
 | Cells | about 36,000 (locked planned size 72,000) | 39,091 by stock mapping (r01); 82,404 cells in the flow's netlist | runs r01, r08 |
 | Clock skew (clk), plan | 0.5 ns at ss | 1.410 ns at ss (6.78 to 8.19 ns), 0.465 ns at ff; run r11 had 0.447 and 0.156 ns before the ECO split its leaf nets | run r12, scripts/clock_report.tcl |
 | Clock pin slew, sign-off | 150 ps at tt | 205 ps on 4 of 6,754 clock pins (430 ps on 43 in run r11) | run r12, sign-off (clocks) |
-| Reset | no control output unknown after reset; clear paths timed | reset simulation on the final netlist passes (17,250 samples); scan simulation passes (10 chains) | run r12, tests/reset, scripts/check_reset_paths.tcl |
+| Reset | no control output unknown after reset; clear paths timed | reset simulation on the final netlist passes (17,250 samples); clear paths: u_rst_lite to the clk registers misses by 0.006 ns (-0.563 in run r11), core clears pass | run r12, tests/reset, scripts/check_reset_paths.tcl |
 | Routing, antennas, DRC, LVS | clean | routing 6 of 6 and LVS 10 of 10 pass, antennas pass; DRC in runs/signoff.csv | run r12, sign-off |
 | Testbench, mutants, coverage | every run; 85% of 30 and 70% of 20 mutants; 90% lines and branches | 11 of 11 runs, 16 of 16 items; mutants 27 of 30 and 20 of 20; lines 99.7%, branches 98.7% | `make function` on 88c9734 (run r08) |
 | Equivalence, RTL match | proved | equiv 6 of 6, rtl 7 of 7 | run r12, sign-off |
@@ -100,8 +100,12 @@ from 1,025 to 557 pins at ss. Open, each with its figure in signoff/pending:
   check passes on them. The cause was not found.
 - Electrical: 557 slew pins at ss (worst 3.66 ns, on antenna diodes of long
   nets) and 17 capacitance pins; clock pin slew 4 pins at tt.
-- Clock trunk report: fails (see the run record); the pad-chain links
-  within one global-route cell and the jogs at the pins remain.
+- Clock trunk report: 3,661 deviations; the pad-chain links within one
+  global-route cell and the jogs beside the pins remain.
+- Reset paths: u_rst_lite to the clk registers misses setup by 0.006 ns
+  (u_core/close_position[10]); the core clears pass.
+- Aged reports: one of twelve is not clean (the setup miss above, -0.043 ns
+  there).
 - The locked planned size (`cells = 72,000`) is twice the requirements'
   figure of about 36,000. It matches the flow's way of counting, which maps
   each full adder into several gates.
