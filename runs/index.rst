@@ -17,7 +17,7 @@ r08  f837e71                     detailed place     +0.026  0.00    n/a         
 r09  r08 layout, backend steps    global route       -0.06   -0.09   -0.03 (flow)    2            n/a         n/a
 r10  55bebbf, r09 database       detailed route     n/a     n/a     n/a             n/a          0 router    n/a
 r11  f805f97 to 6cef3e5          whole sign-off     +0.237  0.00    +0.086 (so)     16 (GRT)     10 deck     0.667 mm2
-r12  e3df86a, r11 routed db      whole sign-off     -0.047  -0.047  see record      16 (GRT)     see record  see record
+r12  e3df86a, r11 routed db      whole sign-off     -0.047  -0.047  +0.073 (so)     16 (GRT)     0 deck      0.676 mm2
 r13  f0da619, clean clone        detailed route     n/a     n/a     n/a             16 (GRT)     0 router    n/a
 ===  ==========================  =================  ======  ======  ==============  ===========  ==========  ==========
 

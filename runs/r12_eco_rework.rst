@@ -145,42 +145,40 @@ Whole sign-off run
 ------------------
 
 ``signoff run signoff/pqr.toml --record -j 10`` on eco/6_final.odb and
-6_final.gds, started at 03:02 beside ``make views`` and the own checks::
+6_final.gds, 03:02 to 04:05 beside ``make views`` and the own checks::
 
-    PASS  placement    4 of 4      PASS  grid         7 of 7
-    PASS  antenna      1 of 1      PASS  routing      6 of 6
-    PASS  equiv        6 of 6      PASS  crossings    4 of 4
-    PASS  gatesim      22 of 22    PASS  macros       7 of 7
-    PASS  corners      12 of 12    PASS  sdc          24 of 24
-    PASS  constrained  19 of 19    PASS  exceptions   3 of 3
-    FAIL  slack        41 of 42: setup/func/ss_100C_1v60 -0.047 ns,
-                       m_recon_tready to u_core/m_recon_tvalid
-    FAIL  clocks       port_skew/func/ss/clk 0.651 ns (at most 0.5),
-                       u_core/l7_address[0]; slew at tt 205 ps on 4 pins
-    FAIL  parasitics   256 of 93,224 loaded nets with no or partial
-                       parasitics: the bypass outputs and the nets into
-                       their pin buffers
-    OPEN  electrical   557 slew pins at ss (worst 3.66 ns at antenna
-                       diodes), 17 capacitance pins
+    SIGNOFF FAIL pqr (not signed off): 23 passed; failed: power, ir,
+    parasitics, slack, clocks; open: electrical
+    figures: bench_samples_per_kcycle=1000 synth_cells=82404
+             die_area_um2=5.7115e+06 cell_area_um2=6.7569e+05
+             wire_length_um=3.7475e+06 period_ns=12.5
+             setup_slack_ns=-0.046839 hold_slack_ns=0.073134
 
-The run read a pending list written before it started, so clocks, slack
-and parasitics failed on faults that had no row yet; the rows stand now.
+Against run r11, placement (taps), grid, antenna, DRC (3 of 3, no marker)
+and LVS (10 of 10) now pass, routing still passes, and the electrical and
+clock-slew figures fall (557 slew pins at ss, worst 3.66 ns at antenna
+diodes; 17 capacitance pins; clock pin slew 205 ps on 4 pins at tt). What
+fails:
 
-Against run r11, the placement, grid and antenna checks pass (the probe
-cell, the moved taps and the diodes beside them are gone), routing still
-passes, and the electrical and clock-slew figures fall. Three faults are
-new and come from the ECO itself:
+- slack: setup/func/ss_100C_1v60 -0.047 ns, m_recon_tready to
+  u_core/m_recon_tvalid, after the last reroute and antenna rounds.
+- clocks: port skew on clk 0.651 ns (u_core/l7_address[0]) and clock pin
+  slew on 4 pins. The leaf split hangs each copy of a leaf buffer on a
+  long wire from the parent net, which it did not weigh.
+- parasitics, power and ir: the ECO named the bypass outputs' pin buffers
+  after their ports (``bypass_out_data[81]_pin_buffer22729``). A bracket
+  inside an instance name does not survive the SPEF round trip, so 256
+  nets read without parasitics and the power run stops::
 
-- The leaf split moved one port register of u_core's l7 clock 0.65 ns
-  later than the mean: the copy of the leaf buffer hangs on a long wire
-  from the parent net, which the split did not weigh.
-- The bypass outputs' pin buffers left 256 nets that extraction reads as
-  open, although the router and the routing check connect them. The
-  abstract check then fails by up to 150.6 ps on those outputs, worse than
-  the 26 ps that the buffers were meant to remove. The cause was not found
-  in this run.
-- The last reroute and antenna rounds cost 0.049 ns on an input-to-register
-  path after the second session's repair.
+      error run: the parasitics do not fit the layout (instance
+      bypass_out_data\[81\]_pin_buffer22729:X not found)
+
+  The same nets make the abstract comparison fail by 150.6 ps. A
+  bracket-free name is the fix; it needs the ECO to run again.
+
+The run read a pending list written before it started, so power, ir,
+clocks, slack and parasitics failed on faults that had no row yet; the rows
+stand now. runs/signoff.csv holds its figures.
 
 Own checks on the ECO database
 ------------------------------

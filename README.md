@@ -19,8 +19,9 @@ and the bypass bus crossing the corridor between the SRAM columns. The placed
 floorplan by unit is in doc/images/pqr_placed.png.
 
 **The block is not signed off.** The last whole `signoff run --record`
-(run r12, on the ECO'd database of the frozen RTL) gave SIGNOFF FAIL; what
-failed is listed below and in signoff/pending.
+(run r12, on the ECO'd database of the frozen RTL, commit e3df86a's flow)
+gave SIGNOFF FAIL with 23 checks passing (DRC and LVS clean); what failed
+is listed below and in signoff/pending.
 
 ## Targets and results
 
@@ -41,15 +42,15 @@ scripts on the ECO's database.
 | Port budgets | samples 5.0, previous line 6.8, count 5.6, indices 5.0, reconstructed 6.8, AXI4-Lite 12.5, bypass 7.2 ns | constrained as specified in constraints/func.sdc (sdc and constrained checks pass); port skew on clk fails on one register, 0.651 ns against 0.5 ns | run r12, sign-off |
 | Maximum transition | 0.75 ns data, 0.40 ns clock | 557 pins over their slew limit at ss (worst 3.66 ns, at antenna diodes on long data nets) and 17 over capacitance | run r12, sign-off (electrical) |
 | Clock trunks on met3/met4 at twice minimum width | every clock net above the leaf buffers; a report that fails on any deviation | fails: 3,661 deviations (5,601 on run r11's ECO database); it also fails on its bad case, as it must | run r12, scripts/clock_trunks.py |
-| Outline | 3:2 at 45% starting utilization, fixed at RTL freeze | 2,916.4 x 1,958.4 um = 5,711,478 um2; die_area goal (sign-off goal) passed in run r11 on the same outline | run r12, sign-off |
+| Outline | 3:2 at 45% starting utilization, fixed at RTL freeze | 2,916.4 x 1,958.4 um = 5,711,478 um2; die_area goal passes | run r12, sign-off |
 | Pin edges | samples, previous line, AXI4-Lite north; coder, count, reconstructed south; bypass in west, out east | held by the floorplan check to flow/pin_table.txt | CI, placed checks |
 | Layers | signals met1 to met4, power met4 and met5 | signals on met1 to met4, power on met4 and met5; the routing check passes | run r12, sign-off (routing) |
-| Static IR drop | 3% per rail, 6 mW per SRAM | 0.42% on VDD at 161 mW in run r07; run r11 and r12 grid figures in runs/signoff.csv | run r12, sign-off (ir) |
+| Static IR drop | 3% per rail, 6 mW per SRAM | not computed on run r12 (the power run stops on the pin-buffer names); 0.42% on VDD at 161 mW in run r07 | run r12, sign-off (ir) |
 | Cells | about 36,000 (locked planned size 72,000) | 39,091 by stock mapping (r01); 82,404 cells in the flow's netlist | runs r01, r08 |
 | Clock skew (clk), plan | 0.5 ns at ss | 1.410 ns at ss (6.78 to 8.19 ns), 0.465 ns at ff; run r11 had 0.447 and 0.156 ns before the ECO split its leaf nets | run r12, scripts/clock_report.tcl |
 | Clock pin slew, sign-off | 150 ps at tt | 205 ps on 4 of 6,754 clock pins (430 ps on 43 in run r11) | run r12, sign-off (clocks) |
 | Reset | no control output unknown after reset; clear paths timed | reset simulation on the final netlist passes (17,250 samples); clear paths: u_rst_lite to the clk registers misses by 0.006 ns (-0.563 in run r11), core clears pass | run r12, tests/reset, scripts/check_reset_paths.tcl |
-| Routing, antennas, DRC, LVS | clean | routing 6 of 6 and LVS 10 of 10 pass, antennas pass; DRC in runs/signoff.csv | run r12, sign-off |
+| Routing, antennas, DRC, LVS | clean | routing 6 of 6, antennas, DRC 3 of 3 and LVS 10 of 10 pass | run r12, sign-off |
 | Testbench, mutants, coverage | every run; 85% of 30 and 70% of 20 mutants; 90% lines and branches | 11 of 11 runs, 16 of 16 items; mutants 27 of 30 and 20 of 20; lines 99.7%, branches 98.7% | `make function` on 88c9734 (run r08) |
 | Equivalence, RTL match | proved | equiv 6 of 6, rtl 7 of 7 | run r12, sign-off |
 | Hand-off abstracts | within 20 ps of the block | fails: 150.6 ps late at ss aged on bypass_out_data[9], whose nets read partial parasitics (run r11: 26 ps) | run r12, scripts/check_abstract.py |
@@ -83,7 +84,7 @@ route). Flow stages rerun only when their inputs' content changes
 
 The block is not signed off. Run r12's whole sign-off run is the current
 record (runs/r12_eco_rework.rst, runs/signoff.csv). Against run r11 it
-closes the grid, placement (taps), antenna and routing checks, and brings
+closes the grid, placement (taps), antenna, DRC and LVS checks, and brings
 clock pin slew from 43 pins at 430 ps to 4 pins at 205 ps and data slew
 from 1,025 to 557 pins at ss. Open, each with its figure in signoff/pending:
 
@@ -95,9 +96,12 @@ from 1,025 to 557 pins at ss. Open, each with its figure in signoff/pending:
   the parent net, which it did not weigh. scripts/clock_report.tcl reports
   the skew but does not hold it to the plan's 0.5 ns, so it still prints
   PASS; that is a gap in the script.
-- Parasitics: 256 nets, the bypass outputs and the nets into their pin
-  buffers, read as having no or partial parasitics, although the routing
-  check passes on them. The cause was not found.
+- Parasitics, power and IR: the ECO named the bypass outputs' pin buffers
+  after their ports (`bypass_out_data[81]_pin_buffer...`), a bracket inside
+  an instance name does not survive the SPEF round trip, and 256 nets read
+  without parasitics; sign-off's power and IR runs stop on it and the
+  abstract comparison fails by 150.6 ps. A bracket-free name and a rerun of
+  the ECO are the fix.
 - Electrical: 557 slew pins at ss (worst 3.66 ns, on antenna diodes of long
   nets) and 17 capacitance pins; clock pin slew 4 pins at tt.
 - Clock trunk report: 3,661 deviations; the pad-chain links within one
