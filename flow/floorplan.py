@@ -31,6 +31,11 @@ FROZEN_CELL_AREA_UM2 = 485186.6
 FROZEN_DIE_UM = (2916.4, 1958.4)
 
 EDGE_INSET = 40.0
+# The strip above the top SRAMs takes both top macros' read ports (dout1) and
+# their capture registers. At 40 um it held the read-data nets to detours of
+# 253 to 586 um (run r16, nine pins over their capacitance); the columns move
+# down into the room below the bottom SRAMs to give it about 100 um.
+TOP_STRIP = 100.0
 HALO = 10.0
 CORRIDOR = 200.0
 CHANNEL = 60.0
@@ -111,11 +116,11 @@ def plan(cell_area):
     x1, y1 = round(x0 + core_width, 3), round(y0 + core_height, 3)
     die = [0.0, 0.0, round(x1 + CORE_MARGIN_X, 3), round(y1 + CORE_MARGIN_Y, 3)]
 
-    # SRAM columns, top SRAM 40 um below the core's top edge
+    # SRAM columns, top SRAM about TOP_STRIP below the core's top edge
     west_x = snap_up(x0 + EDGE_INSET, SITE_WIDTH)
     east_x = round(x1 - EDGE_INSET - SRAM_WIDTH, 3)
     east_x = round(x0 + math.floor((east_x - x0) / SITE_WIDTH) * SITE_WIDTH, 3)
-    tops = [top_edge_at_or_below(y1 - EDGE_INSET)]
+    tops = [top_edge_at_or_below(y1 - TOP_STRIP)]
     tops.append(top_edge_at_or_below(tops[0] - SRAM_HEIGHT - CORRIDOR))
     tops.append(top_edge_at_or_below(tops[1] - SRAM_HEIGHT - CHANNEL))
     macros = {}
