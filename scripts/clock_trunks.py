@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Clock trunk report: every clock net above the leaf buffers (any clock net that drives a
-repeater of the tree), its layers and widths.
+"""Clock trunk report: every clock net above the leaves (any clock net that drives a working
+repeater or clock gate of the tree), its layers and widths.
 
 Run inside OpenROAD: openroad -python -exit -no_init scripts/clock_trunks.py --odb DB
 """
@@ -22,12 +22,20 @@ PIN_REACH_UM = 1.5
 
 
 def drives_on(iterm):
-    """A repeater input whose output reaches a load, unlike a dummy load of the tree builder."""
-    inst = iterm.getInst()
-    if not (iterm.isInputSignal() and iterm.getMTerm().getName() == "A" and REPEATER.match(inst.getMaster().getName())):
+    """A repeater or clock gate input whose output reaches a load, unlike a dummy load of the tree builder."""
+    if not iterm.isInputSignal():
         return False
-    for output in inst.getITerms():
-        if output.isOutputSignal() and output.getNet() is not None:
+    inst = iterm.getInst()
+    master = inst.getMaster().getName()
+    pin = iterm.getMTerm().getName()
+    if REPEATER.match(master) and pin == "A":
+        outputs = [output for output in inst.getITerms() if output.isOutputSignal()]
+    elif GATE.match(master) and pin == "CLK":
+        outputs = [inst.findITerm("GCLK")]
+    else:
+        return False
+    for output in outputs:
+        if output.getNet() is not None:
             if any(load.isInputSignal() for load in output.getNet().getITerms()):
                 return True
     return False

@@ -20,7 +20,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 SHELL = /bin/bash
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: import cts grt grt-plain route finish spef eco views views-check trunks trunks-bad clean \
+.PHONY: import cts grt grt-plain route finish spef eco views views-check trunks trunks-bad trunks-routed \
+	trunk-guides trunk-guides-bad clean \
 	do-import do-cts do-grt-plain do-route do-spef do-eco do-eco-electrical do-views
 
 # Stage stamps
@@ -78,7 +79,7 @@ do-import:
 
 # clock tree
 cts_sources = $(import_sources) $(addprefix $(ROOT)/flow/backend/,pre_cts.tcl scan_stitch.tcl post_cts.tcl clock_tree.tcl \
-	clock_leaves.tcl clock_balance.tcl)
+	clock_leaves.tcl clock_balance.tcl clock_build.tcl)
 cts_inputs = $(cts_sources) $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(WORK)/plan
 cts_results = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(WORK)/scan_chains.txt
 cts_settings = NUM_CORES=$(NUM_CORES)
@@ -147,7 +148,32 @@ trunks-bad:
 		> $(CHECKS)/bad_trunk.log
 	grep -q "has rule -, not clock_trunk" $(CHECKS)/bad_trunk.log
 	grep -q "has a 0.300 um wire on met" $(CHECKS)/bad_trunk.log
+	net="$$(sed -n 's/^bad_trunk: \(.*\) feeds clock gates only.*/\1/p' $(CHECKS)/bad_trunk_make.log)"; \
+		test -n "$$net" && grep -qF "FAIL: $$net runs 20.14 um on met2" $(CHECKS)/bad_trunk.log
 	@echo "trunks-bad: the trunk report fails on its bad case"
+
+# Clock trunk report on the routed database
+trunks-routed:
+	mkdir -p $(CHECKS)
+	cd $(ROOT) && openroad -python -exit -no_init scripts/clock_trunks.py --odb $(RESULTS)/5_route.odb \
+		| tee $(CHECKS)/clock_trunks_routed.log; test $${PIPESTATUS[0]} -eq 0
+
+# Trunk guides after global routing, and their bad case with one met2 guide
+# added far from the pins of a trunk net
+trunk-guides:
+	mkdir -p $(CHECKS)
+	cd $(ROOT) && openroad -python -exit -no_init scripts/trunk_guides.py --odb $(RESULTS)/5_1_grt.odb \
+		--guide $(RESULTS)/route.guide | tee $(CHECKS)/trunk_guides.log; test $${PIPESTATUS[0]} -eq 0
+
+trunk-guides-bad:
+	mkdir -p $(CHECKS)
+	cd $(ROOT) && openroad -python -exit -no_init scripts/trunk_guides.py --odb $(RESULTS)/5_1_grt.odb \
+		--guide $(RESULTS)/route.guide --add-stray $(CHECKS)/bad_route.guide > $(CHECKS)/bad_route_guide_make.log
+	cd $(ROOT) && ! openroad -python -exit -no_init scripts/trunk_guides.py --odb $(RESULTS)/5_1_grt.odb \
+		--guide $(CHECKS)/bad_route.guide > $(CHECKS)/bad_route_guide.log
+	expected="$$(sed -n 's/^expected: //p' $(CHECKS)/bad_route_guide_make.log)"; \
+		test -n "$$expected" && grep -qxF "$$expected" $(CHECKS)/bad_route_guide.log
+	@echo "trunk-guides-bad: the guide check fails on its bad case"
 
 # Timing ECO on the routed database, as the eco flow variant
 ECO = $(WORK)/results/sky130hd/pqr/eco

@@ -42,13 +42,24 @@ proc clock_network_nets {block ports} {
     dict values $found
 }
 
-# A repeater that drives something, unlike the tree builder's dummy loads.
+# A repeater or clock gate that drives something, unlike the tree builder's
+# dummy loads.
 proc clock_drives_on {iterm} {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "A"} { return 0 }
+    if {![$iterm isInputSignal]} { return 0 }
     set inst [$iterm getInst]
-    if {![clock_is_repeater $inst]} { return 0 }
-    foreach output [$inst getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    set pin [[$iterm getMTerm] getName]
+    if {[clock_is_repeater $inst] && $pin eq "A"} {
+        set outputs {}
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} { lappend outputs $output }
+        }
+    } elseif {[clock_is_gate $inst] && $pin eq "CLK"} {
+        set outputs [list [$inst findITerm GCLK]]
+    } else {
+        return 0
+    }
+    foreach output $outputs {
+        if {[$output getNet] eq "NULL"} continue
         foreach load [[$output getNet] getITerms] {
             if {[$load isInputSignal]} { return 1 }
         }
@@ -56,8 +67,8 @@ proc clock_drives_on {iterm} {
     return 0
 }
 
-# A trunk net drives at least one working repeater of the tree, so it is
-# above the leaf buffers even where a register hangs on it too.
+# A trunk net drives at least one working repeater or clock gate of the
+# tree, so it is above the leaves even where a register hangs on it too.
 proc clock_trunk_nets {block ports} {
     set trunks {}
     foreach net [clock_network_nets $block $ports] {
