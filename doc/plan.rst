@@ -583,73 +583,94 @@ Clock tree
 ~~~~~~~~~~
 
 About 5,900 of the 6,340 clk registers sit behind 77 clock gates, and the
-predictor's stage gates drive 120 to 640 registers each. The tree builder
-builds a tree below each gate on its own, and one tree from the port to the
-gates, the SRAM clock pins and the free registers. Left to itself it puts
-the gates and SRAM pins on a separate macro tree and balances that against
-the registers with chains of delay buffers, sized from its own estimate of
-the subtrees. At the slow corner those chains overshot by up to 3 ns, and
-the registers' clocks spread over 2.85 ns (run r09).
+predictor's stage gates drive 120 to 640 registers each, spread over up to
+1.4 x 0.8 mm. Until run r16 the tree builder built a tree below each gate
+and one above the gates, so a gated register sat up to four stages deeper
+than a free one, and the balancing that followed padded every other branch
+to the deepest: 1,064 pad stages, 7.1 ns of insertion at ss aged and 1,359
+trunk nets, most of them short links between pads. We now build the clk
+and lite_clk trees ourselves (``flow/backend/clock_build.tcl``, run from
+the clock-tree stage's first hook) so that every register hangs on exactly
+one leaf cell and every leaf cell has the same number of stages to its
+port.
 
-We build the tree without that balancing (``-no_insertion_delay``), so the
-gates and the SRAM clock pins are ordinary sinks of the main tree, and then
-balance it at the slow corner with our own script
-(``flow/backend/clock_balance.tcl``). It times every clock pin, takes the
-latest register or SRAM clock pin as the target, and puts a chain of small
-clock buffers at the input of the highest repeater or gate whose branch is
-early. Registers that share a net with repeaters or gates get a chain of
-their own, which ends in a leaf-sized buffer at their centre. Three passes
-with the stage delay measured on the buffers already in bring every branch
-to within one stage (about 0.25 ns) of the target.
+Leaf cells
+    Each gate's registers are split by place into clusters of at most 16
+    registers and 100 um half perimeter (a median cut across the longer
+    side, repeated), about the tree builder's own sink clusters. A larger
+    cluster breaks the 150 ps clock pin slew at tt, since sdlclkp_4 is the
+    strongest gate of the kit: at 20 registers and 200 um, 4,259 of 7,499
+    clock pins were over it after the tree (run r17's first tree). The gate drives its first cluster, and each further
+    cluster gets a copy of the gate at its centre, which takes the
+    original's clock, enable and test enable nets. The registers on the
+    port's own net are grouped the same way, each group under a clkbuf_4
+    leaf buffer, and each SRAM clock pin gets a clkbuf_2 just outside the
+    macro's keep-out. Gates and copies are sdlclkp_4.
 
-The clock gates stand where placement put them, next to their registers.
-The SRAM clock pins take the registers' latency like any other sink, so a
-read and the capture register that takes its data see the same clock edge.
-The port registers need no branch of their own, because every register is
-brought to the same latency. lite_clk is balanced in the same pass as clk,
-to the same target, since the two are edge-aligned at the block pins and
-timed as synchronous. bypass_clk has its own small tree and target.
+Levels above the leaf cells
+    The core is cut into quarters at the midpoints, as in an H-tree, down to
+    boxes of at most 400 um, which takes five levels on the 2,872 x 1,915 um
+    core. Inside each of those boxes the leaf cells are grouped by place, at
+    most 12 to a level 1 buffer, and each box's buffer drives its groups'
+    buffers. At the two upper levels each branch gets its own driver beside
+    the parent, so that no net carries more than one long branch. The root
+    buffer stands at the clock pin. Every buffer is sized from an estimate
+    of its load (pins, and the half perimeter at met3's 0.215 fF/um): a
+    clkbuf_4 up to 50 fF, a clkbuf_8 up to 120 fF and a clkbuf_16 above.
 
-==================================  ==========  ======================  ===========================
-Figure                              Target      After the tree (r11)    Routed, after the ECO (r16)
-==================================  ==========  ======================  ===========================
-clk skew at ss, aged                0.5 ns      0.379 ns (6.94-7.31)    0.444 ns (6.947-7.391)
-clk skew at ff                      0.3 ns      0.136 ns (2.57-2.70)    0.178 ns (2.425-2.603)
-clk and lite_clk together at ss     0.5 ns      0.401 ns                0.444 ns
-clock pin slew at tt                150 ps      measured at sign-off    286 ps on 19 of 6,754 pins
-==================================  ==========  ======================  ===========================
+Balance
+    Branches in sparse parts of the core and lite_clk's lightly loaded tree
+    arrive early. The balance first swaps lightly loaded tree buffers in
+    early branches for clkdlybuf4s cells of the delay they lack, within
+    0.25 ns of the latest register at ss aged, and puts a swap back if its
+    output slew passes 0.23 ns or its branch passes the latest register.
+    Pad stages (``flow/backend/clock_balance.tcl``) then take only what is
+    still more than 0.30 ns early. lite_clk has as many levels as clk and is
+    balanced with it, since the two are edge-aligned at the block pins.
+    bypass_clk keeps the tree builder's tree. The ECO's second session
+    balances once more on extracted arrivals, with pad stages only where a
+    branch is more than 0.30 ns early.
 
-Skew here is the spread of the registers' clock arrivals, each taken midway
-between its early and late arrival, as ``scripts/clock_report.tcl`` reports
-it (run r11's figures use placement parasitics, run r16's extracted ones). The price is latency. The
-balancing added 1,064 clkbuf_4 and clkbuf_16 stages, and every register now
-sees the latest branch's 7.1 ns at ss. In return the repair after the tree
-needed 14 hold buffers, against 1,992 on the unbalanced tree of run r05. The insertion delay that the chip top must balance to is given per
+The insertion delay follows from the stages. From the pin to a register
+there are eight: the root, five levels (two of them with branch drivers),
+the level 1 buffer and the leaf cell. At ss aged a clock buffer with a
+light load takes about 0.4 ns and one that drives a long branch about
+0.6 ns, so the target is about 4.5 ns. Three nanoseconds would take fewer
+levels than a core of this size allows while every tree net stays under
+the 0.40 ns clock transition limit with the largest clock buffer of the
+kit.
+
+The SRAM clock pins take the registers' latency, one leaf cell below the
+tree like the registers, so a read and the capture register that takes its
+data see the same edge. With the gates at the leaves, a net that feeds only
+gates is a trunk net like one that feeds repeaters, and the clock trunk
+report counts both.
+
+=====================================  ==========  =========================  ==========================
+Figure                                 Target      Run r16, routed after ECO  Run r17, after the tree
+=====================================  ==========  =========================  ==========================
+clk insertion at ss aged (mean)        about 4.5   7.13 ns (6.947-7.391)      4.61 ns (4.390-4.827)
+clk insertion at ff (mean)                         2.51 ns (2.425-2.603)      1.75 ns (1.654-1.836)
+clk skew at ss aged                    0.5 ns      0.444 ns                   0.437 ns
+clk skew at ff                         0.3 ns      0.178 ns                   0.182 ns
+clk and lite_clk together at ss        0.5 ns      0.444 ns                   0.437 ns
+register clock pin slew at tt          150 ps      286 ps, 19 of 6,754 pins   148 ps, none over
+clock gates                                        77                         1,411
+clock buffers in clk, pads included                2,656                      559
+clock pad stages                                   1,107                      162, and 109 swaps
+trunk nets                                         1,359                      469
+hold buffers after the tree                        14 (run r11)               354
+=====================================  ==========  =========================  ==========================
+
+Skew and insertion here are the registers' clock arrivals, each taken
+midway between its early and late arrival, as ``scripts/clock_report.tcl``
+reports them (run r16 on extracted parasitics, run r17 on placement
+estimates). The slew row is sign-off's clock pin check for run r16 and an
+own STA report at tt on the clock-tree database for run r17. The clock
+gates' own clock pins, which the sign-off check does not count, reach
+205 ps at tt on that database (540 of 1,411 over 150 ps) and stay under
+the 0.40 ns clock transition limit at ss. The insertion delay that the chip top must balance to is given per
 corner in the integration notes.
-
-Some leaf nets still spread too far for the 150 ps clock pin slew at tt: in
-run r11, 43 pins on 11 leaf nets of 5 to 21 sinks, driven by clkbuf_16
-buffers and spread over 500 to 1,480 um. The ECO splits each leaf net with
-a sink over 0.22 ns at ss (about 140 ps at tt) into groups of at most
-300 um by location. The first group keeps the leaf buffer, and each other
-group gets a copy of it, driven from the same parent net, so every register
-keeps the same number of stages. The copies stand beside the leaf buffer.
-In run r12 they stood at their groups' centres instead, which hung them on
-long new branches of the parent net, and clk's arrivals at ss spread from
-0.447 to 1.410 ns.
-
-A copy carries only its group's share of the leaf's load, so whatever hangs
-on it arrives early: in run r15, 49 registers below one copy came 0.37 ns
-before the rest, and clk spread 0.827 ns at ss. The ECO's second session
-therefore balances once more, on the first session's extracted parasitics,
-before its repairs. Every branch whose latest register arrives more than
-0.30 ns (late arrival, about 0.28 ns midway) before the latest register of
-clk and lite_clk takes clkbuf_4 pad stages at the input of its highest
-repeater or gate, by the same procedures as after the tree, with the stage
-delay measured on the tree's own pads (0.279 ns at ss). Antenna diodes on
-the clock nets are not sinks. Nothing that is already late moves. In run
-r16 this took 43 stages, and clk spreads 0.444 ns at ss and 0.178 ns at ff
-on the routed result.
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
@@ -698,21 +719,26 @@ set from the installed kit (constraints/):
 - a non-default rule of 0.60 um width (twice minimum) on met3 and met4 for
   every clock net above the leaf buffers.
 
-Hold is checked aged at the slow corner and fresh at the typical and fast
-corners (ff, 1.95 V, -40 C).
+Sign-off checks hold aged at the slow corner and fresh at the typical and
+fast corners (ff, 1.95 V, -40 C). The project's own reports add ss fresh and
+ff aged, and the flow repairs hold with the aged grade at both of its
+corners.
 
 Floorplan
 ---------
 
 The core area is (standard-cell area + 7 x 0.2845 mm2) / 0.45 at a 3:2
-aspect ratio. With about 0.40 mm2 of cells that is 5.3 mm2, about
-2,820 x 1,880 um. The SRAMs and their keep-outs take about half the core, so
+aspect ratio. With the 0.485 mm2 of cells of the netlist frozen at 88c9734
+that is 5.50 mm2, 2,872 x 1,915 um. The SRAMs and their keep-outs take about half the core, so
 the channels between them carry most of the routing.
 
 Data flows from the north edge to the south edge down a central logic region
-about 1,350 um wide. Two SRAM columns stand on either side of it, each about
+1,426 um wide. Two SRAM columns stand on either side of it, each about
 40 um in from the core edge, because every macro has port pins on all four
-sides. From top to bottom the west column holds PREV, WEIGHT0 and WEIGHT1 and
+sides. The top SRAMs stand about 100 um below the core's top edge, because
+both top macros' read ports and their capture registers face that strip. At
+40 um (run r16) the read-data nets there detoured 253 to 586 um and nine of
+them broke their capacitance limit. From top to bottom the west column holds PREV, WEIGHT0 and WEIGHT1 and
 the east column LEFT, WEIGHT2 and WEIGHT3, all landscape and mirrored so that
 their port-0 side pins face the centre. RATE sits at the bottom of the
 central region with a channel below it, next to the rate controller. The
@@ -724,7 +750,7 @@ each column is the bypass corridor, about 200 um tall. The bypass pins sit at
 the corridor's height on the west and east edges. Stage 1 of the bypass is a
 column of 129 flops at the corridor's west end of the central region and
 stage 2 a column at its east end, placed by script in bit order. The wire runs
-are then about 800, 1,300 and 800 um, with repeaters for the 0.75 ns
+are then about 760, 1,400 and 760 um, with repeaters for the 0.75 ns
 transition limit.
 
 The power grid has met1 rails, met4 vertical and met5 horizontal straps, and

@@ -12,12 +12,38 @@ export PQR_CLOCK_SLEW = 0.23
 export PQR_CLOCK_PAD_CELL = sky130_fd_sc_hd__clkbuf_4
 export PQR_CLOCK_PAD_NS = 0.30
 export PQR_CLOCK_LEAF_CELL = sky130_fd_sc_hd__clkbuf_16
+# Own clk and lite_clk trees: gate copies and leaf buffers for clusters of
+# about the tree builder's size, then groups of leaf cells on level 1
+# buffers, and quarters of the core from level 2 boxes of at most
+# PQR_CLOCK_BOX um up to the port.
+export PQR_CLOCK_LEAF_SIZE = 16
+export PQR_CLOCK_LEAF_SPAN = 100
+# Loads for 150 ps at the clock pins at tt: a leaf cell (sdlclkp_4 or
+# clkbuf_4) and a level 1 clkbuf_16, whose loads are gate clock pins
+export PQR_CLOCK_LEAF_LOAD = 0.040
+export PQR_CLOCK_BRANCH_LOAD = 0.110
+export PQR_CLOCK_TRUNK_STEP = 1200
+export PQR_CLOCK_FREE_CELL = sky130_fd_sc_hd__clkbuf_4
+export PQR_CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
+export PQR_CLOCK_SRAM_CELL = sky130_fd_sc_hd__clkbuf_2
+export PQR_CLOCK_FANOUT = 12
+export PQR_CLOCK_BRANCH_SPAN = 300
+export PQR_CLOCK_BOX = 400
+# Tree buffers by estimated load in pF at the slow corner, on met3 wire
+export PQR_CLOCK_WIRE_FF_UM = 0.215
+export PQR_CLOCK_SIZES = 0.05 sky130_fd_sc_hd__clkbuf_4 0.12 sky130_fd_sc_hd__clkbuf_8 0.25 sky130_fd_sc_hd__clkbuf_16
+export PQR_CLOCK_PORT_CELL = sky130_fd_sc_hd__clkbuf_16
+# Balance by swaps to within this many ns of the latest register at ss
+export PQR_CLOCK_LIFT = 0.25
+export PQR_CLOCK_SWAP_CELLS = sky130_fd_sc_hd__clkbuf_4 0.0 sky130_fd_sc_hd__clkdlybuf4s15_2 0.15 \
+	sky130_fd_sc_hd__clkdlybuf4s25_2 0.29 sky130_fd_sc_hd__clkdlybuf4s50_1 0.67 sky130_fd_sc_hd__clkdlybuf4s50_2 0.74
+export PQR_CLOCK_SWAP_LOAD = 0.06
 # The trunk rule goes on at global routing. A rule from the tree builder
 # stops repair_timing with ODB-0445.
 # Without -no_insertion_delay the builder hangs every clock gate and SRAM on a
 # separate macro tree and balances it with chains of delay buffers, which
 # left 2.8 ns of skew; the balancing is done after the tree instead.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+export CTS_ARGS = -clk_nets bypass_clk -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 	-sink_clustering_size 20 -sink_clustering_max_diameter 60 -no_insertion_delay
 
 # global route

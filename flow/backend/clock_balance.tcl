@@ -173,6 +173,7 @@ proc balance_chain {net pins where count first_cell} {
         set cell $::env(PQR_CLOCK_PAD_CELL)
         if {$made eq "NULL" || $made eq ""} { error "clock_balance: insert_buffer made no $name" }
         set pad [sta::sta_to_db_inst $made]
+        [[$pad findITerm X] getNet] setSigType CLOCK
         lappend ::balance_pads [$pad getName]
         set pins [get_pins [string map {\\ {}} [$pad getName]]/A]
         set net [[$pad findITerm A] getNet]
@@ -194,12 +195,14 @@ proc balance_latest {ports} {
     list $earliest $latest
 }
 
-proc clock_balance {ports} {
+proc clock_balance {ports {lift 0.0}} {
     if {![info exists ::balance_count]} { set ::balance_count 0 }
     set ::balance_pads {}
     estimate_parasitics -placement
-    lassign [balance_latest $ports] earliest target
-    puts [format "clock_balance: before, late arrivals %.3f to %.3f ns at the slow corner" $earliest $target]
+    lassign [balance_latest $ports] earliest latest
+    set target [expr {$latest - $lift}]
+    puts [format "clock_balance: before, late arrivals %.3f to %.3f ns at the slow corner, target %.3f ns" \
+        $earliest $latest $target]
 
     # Rounded down with a long stage first, so nothing passes the target,
     # then twice with the stage measured on the pads already in.
@@ -213,4 +216,123 @@ proc clock_balance {ports} {
         if {[llength $::balance_pads]} { set stage [balance_stage] }
     }
     puts "clock_balance: [llength $::balance_pads] pad buffers on [join $ports {, }]"
+}
+
+# Balancing by cell swaps
+# Branches that are early take a slower cell in place of a tree buffer they
+# already have, so no stage and no short net is added. Only lightly loaded
+# buffers are swapped, by the delay that each cell adds over a clkbuf_4 at
+# a light load at ss (PQR_CLOCK_SWAP_CELLS gives cell and delay pairs).
+# Three passes, each on fresh estimates, take what the last one left, and a
+# swap whose output slew ends over the limit goes back.
+# Load in pF: input pins at 4 fF and the half perimeter at the clock
+# wire's capacitance
+proc balance_load {net} {
+    set xs {}
+    set ys {}
+    set pins 0
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+        if {[$iterm isInputSignal]} { incr pins }
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    expr {$pins * 0.004 + $span * $::env(PQR_CLOCK_WIRE_FF_UM) * 1e-3}
+}
+
+proc balance_swap_pass {ports target cells light} {
+    sta::worst_slack_cmd max
+    lassign [balance_tree $ports] roots ::balance_children ::balance_sinks
+    set ::balance_needs {}
+    set ::balance_direct {}
+    foreach root $roots { balance_need $root $target }
+    set swapped 0
+    set queue [lmap root $roots {list $root 0.0}]
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item node given
+        set need [dict get $::balance_needs $node]
+        if {$need > 1e8} continue
+        set missing [expr {$need - $given}]
+        set inst [expr {[string match port:* $node] ? "NULL" : [[ord::get_db_block] findInst $node]}]
+        if {$missing > 0.05 && $inst ne "NULL" && [clock_is_repeater $inst]
+            && ![dict exists $::balance_kept [string map {\\ {}} $node]]} {
+            set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+            set name [string map {\\ {}} $node]
+            set load [balance_load [$output getNet]]
+            set current [[$inst getMaster] getName]
+            set now [expr {[dict exists $cells $current] ? [dict get $cells $current] : 0.0}]
+            if {$load <= $light} {
+                set best $current
+                set best_delay $now
+                dict for {cell delay} $cells {
+                    if {$delay > $best_delay && $delay - $now <= $missing} {
+                        set best $cell
+                        set best_delay $delay
+                    }
+                }
+                if {$best ne $current} {
+                    dict set ::balance_swaps $name $current
+                    replace_cell $name $best
+                    set given [expr {$given + $best_delay - $now}]
+                    incr swapped
+                }
+            }
+        }
+        foreach child [dict get $::balance_children $node] { lappend queue [list $child $given] }
+    }
+    return $swapped
+}
+
+proc balance_swap {ports lift cells light slew_limit} {
+    set ::balance_swaps {}
+    set ::balance_kept {}
+    estimate_parasitics -placement
+    lassign [balance_latest $ports] earliest latest
+    set target [expr {$latest - $lift}]
+    puts [format "clock_balance: swaps on %s, late arrivals %.3f to %.3f ns, target %.3f ns" \
+        [join $ports {, }] $earliest $latest $target]
+    foreach pass {1 2 3} {
+        set swapped [balance_swap_pass $ports $target $cells $light]
+        estimate_parasitics -placement
+        set undone 0
+        dict for {name original} $::balance_swaps {
+            set inst [[ord::get_db_block] findInst $name]
+            if {$inst eq "NULL"} continue
+            set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [[$iterm getMTerm] getName] : [continue]}}] 0]
+            if {[get_property [get_pins $name/$output] slew_max] > $slew_limit} {
+                replace_cell $name $original
+                dict unset ::balance_swaps $name
+                dict set ::balance_kept $name 1
+                incr undone
+            }
+        }
+
+        # A swap that took its branch past the latest register goes back too.
+        if {$undone} { estimate_parasitics -placement }
+        sta::worst_slack_cmd max
+        lassign [balance_tree $ports] roots ::balance_children ::balance_sinks
+        set ::balance_needs {}
+        set ::balance_direct {}
+        foreach root $roots { balance_need $root $target }
+        set undone_late 0
+        dict for {name original} $::balance_swaps {
+            set node [[[ord::get_db_block] findInst $name] getName]
+            if {![dict exists $::balance_needs $node]} continue
+            if {$target - [dict get $::balance_needs $node] > $latest + 0.02} {
+                replace_cell $name $original
+                dict unset ::balance_swaps $name
+                dict set ::balance_kept $name 1
+                incr undone_late
+            }
+        }
+        set undone [expr {$undone + $undone_late}]
+        if {$undone_late} { estimate_parasitics -placement }
+        lassign [balance_latest $ports] earliest now
+        puts [format "clock_balance: swap pass %d: %d cells swapped, %d put back for slew or lateness, late arrivals now %.3f to %.3f ns" \
+            $pass $swapped $undone $earliest $now]
+    }
+    puts "clock_balance: [dict size $::balance_swaps] tree buffers swapped on [join $ports {, }]"
 }

@@ -1,6 +1,6 @@
 # Timing ECO on the routed database, first session
-# Swaps cells the platform bars, splits leaf clock nets that spread too
-# far, buffers far outputs and the clock inputs, repairs on the routed
+# Swaps cells the platform bars, buffers far outputs and the clock inputs
+# that still lack a buffer at the pin, repairs on the routed
 # database's extracted parasitics, reroutes the touched nets and repairs
 # antennas. The result, eco_pass1.odb, is extracted again and goes to the
 # second session (eco_electrical.tcl).
@@ -37,16 +37,16 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $swapped cells of the dont-use list swapped"
 
-# The leaf split and the output buffers come before any parasitics
-# estimate: net edits made after estimate_parasitics left insert_buffer
-# with an inconsistent parasitics state (EST-0104). The split reads the
-# slow corner's slews from the routed database's SPEF.
+# The output buffers come before any parasitics estimate: net edits made
+# after estimate_parasitics left insert_buffer with an inconsistent
+# parasitics state (EST-0104). Leaf clock nets are no longer split, since
+# every clock gate and leaf buffer drives one cluster.
 read_spef -corner slow $::env(PQR_ECO_SPEF)/ss_100C_1v60.spef
-puts "eco: [split_leaf_nets 0.22 300] leaf clock nets split"
 puts "eco: [buffer_far_outputs 300] outputs take a buffer at the pin"
 
 # Clock inputs
-# The tree's root buffer stands at the tree's centre, up to 1.4 mm from the
+# The roots of the clk and lite_clk trees stand at their pins. The bypass
+# tree's root buffer stands at the tree's centre, up to 1.4 mm from the
 # clock pin, and the port's driver sees that wire alone (bypass_clk 0.38 pF
 # against its 0.20 pF limit, 2.8 ns slew at ss). A clkbuf_16 at the pin, and
 # one more every 500 um towards the root, take it over. The shift is the
@@ -70,6 +70,10 @@ foreach port {clk lite_clk bypass_clk} {
     set from [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
     set to [[[lindex $loads 0] getInst] getLocation]
     set distance [expr {(abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])) / double($units)}]
+    if {$distance < 50} {
+        puts "eco: $port drives its root buffer at the pin, left as it is"
+        continue
+    }
     set count [expr {int(ceil($distance / 500.0))}]
     set core [$block getCoreArea]
     for {set index $count} {$index >= 1} {incr index -1} {
@@ -88,7 +92,11 @@ estimate_parasitics -placement
 set pads 0
 set gap [expr {[mean_clock_arrival lite_clk slow] - [mean_clock_arrival clk slow]}]
 set root [$block findInst clkbuf_0_clk]
-set location [lmap value [$root getLocation] {expr {double($value) / $units}}]
+if {$root eq "NULL"} {
+    set gap 0
+} else {
+    set location [lmap value [$root getLocation] {expr {double($value) / $units}}]
+}
 while {$gap > 0.12 && $pads < 12} {
     insert_buffer -buffer_cell $::env(PQR_CLOCK_PAD_CELL) -net [[[$root findITerm A] getNet] getName] \
         -load_pins [get_pins clkbuf_0_clk/A] -location $location \

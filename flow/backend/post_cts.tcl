@@ -8,9 +8,13 @@ source $::env(PQR_ROOT)/flow/backend/clock_leaves.tcl
 clock_leaves_reattach
 
 # lite_clk is timed as synchronous with clk, so the two trees are balanced
-# together; bypass_clk is balanced on its own.
+# together; bypass_clk is balanced on its own. The own trees are balanced
+# by slower cells in early branches first, to within PQR_CLOCK_LIFT of the
+# latest register, and pad stages take only what that leaves.
 source $::env(PQR_ROOT)/flow/backend/clock_balance.tcl
-clock_balance {clk lite_clk}
+balance_swap {clk lite_clk} $::env(PQR_CLOCK_LIFT) $::env(PQR_CLOCK_SWAP_CELLS) $::env(PQR_CLOCK_SWAP_LOAD) \
+    $::env(PQR_CLOCK_SLEW)
+clock_balance {clk lite_clk} [expr {$::env(PQR_CLOCK_LIFT) + 0.05}]
 clock_balance {bypass_clk}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

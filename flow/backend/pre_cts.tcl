@@ -129,6 +129,34 @@ foreach inst [$block getInsts] {
 puts "pre_cts: core reset synchronizer moved to ([expr {[lindex $centre 0] / $units}], [expr {[lindex $centre 1] / $units}]) um,\
     [llength $buffers] buffers removed ahead of [llength $sinks] loads"
 
+# Clock gates at the leaves and the clk and lite_clk trees
+# lite_clk takes as many levels as clk, since the two are edge-aligned at the
+# block. bypass_clk is left to the tree builder.
+source $::env(PQR_ROOT)/flow/backend/clock_build.tcl
+set ::build_cells 0
+set ::build_leaf_count 0
+set ::build_tree_count 0
+set leaf_size $::env(PQR_CLOCK_LEAF_SIZE)
+set leaf_span [expr {round($::env(PQR_CLOCK_LEAF_SPAN) * $units)}]
+set leaf_load $::env(PQR_CLOCK_LEAF_LOAD)
+build_gate_leaves $leaf_size $leaf_span $leaf_load $::env(PQR_CLOCK_GATE_CELL)
+set clk_leaves [build_free_leaves clk $leaf_size $leaf_span $leaf_load $::env(PQR_CLOCK_FREE_CELL) \
+    $::env(PQR_CLOCK_SRAM_CELL) $macro_halo]
+set lite_leaves [build_free_leaves lite_clk $leaf_size $leaf_span $leaf_load $::env(PQR_CLOCK_FREE_CELL) \
+    $::env(PQR_CLOCK_SRAM_CELL) $macro_halo]
+set core [$block getCoreArea]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set depth [build_depth $core_box [expr {round($::env(PQR_CLOCK_BOX) * $units)}]]
+set ::build_fanout $::env(PQR_CLOCK_FANOUT)
+set ::build_span [expr {round($::env(PQR_CLOCK_BRANCH_SPAN) * $units)}]
+set ::build_branch_load $::env(PQR_CLOCK_BRANCH_LOAD)
+set ::build_spine_level [expr {$depth - 1}]
+set ::build_heavy 0
+build_tree clk $clk_leaves $core_box $depth
+build_tree lite_clk $lite_leaves $core_box $depth
+puts "clock_build: $::build_cells clock buffers, $::build_heavy of them over the largest size's load"
+global_connect
+
 # Legalize, then repair the nets that grew
 # The stock step applies the platform's dont-use list only after this hook,
 # and without it the repair placed a probec_p_8 (run r11).
