@@ -12,6 +12,8 @@ module pqr_tb;
   // Previous-line beats that the block may take ahead of or behind their samples
   localparam int PAIRING_SLACK = 2;
   localparam logic [31:0] SENTINEL = 32'hDEAD_BEEF;
+  // A line's estimate closes K samples of the stripe before the line ends
+  localparam int CLOSE_LEAD = 8;
 
   // Register map
   localparam logic [7:0] REG_CTRL = 8'h00;
@@ -240,6 +242,33 @@ module pqr_tb;
   int stale_beats = 0, stale_beats_taken = 0;
   bit stale_first_tuser = 0;
 
+  // Held-back counts (test=count_delay): the early count of line y of a stripe is not returned at the
+  // line's end but waits for the stripe's index word at a place of line y+1 from count_hold_low to
+  // count_hold_lead places before that line's closing place (half of the words at that last place), so
+  // it reaches the block after line y+1 has started and before it closes. count_hold_low < 0 turns this
+  // off. The port-side cycles at which each stripe's line started and its closing sample was taken
+  // measure how late the words came.
+  int count_hold_low = -1, count_hold_lead = 0;
+  int hold_line [6] = '{default: -1};
+  int hold_place [6] = '{default: 0};
+  longint line_start_taken [6] = '{default: 0};
+  int line_start_line [6] = '{default: -1};
+  longint close_sample_taken [6] = '{default: 0};
+  int close_sample_line [6] = '{default: -1};
+  int held_sent = 0, held_before_close_take = 0;
+  longint held_after_start_min = 0, held_after_start_max = 0, held_after_close_take_max = 0;
+
+  // Entry timing (test=count_delay): with the sinks always ready the pipeline never stalls, and a
+  // sample waits at the entry only for itself or its previous-line beat, since its line's decision is
+  // ready 48 slots ahead. It then enters the cycle after the later of
+  // its two port transfers, or one cycle after the sample before it, and leaves m_index 16 cycles
+  // after it entered, so 17 cycles after the port transfer, as test=resets measures.
+  bit check_entry = 0;
+  int entry_checked = 0, entry_late = 0, entry_early = 0;
+  longint entry_previous_leave = 0;
+  longint sample_port_cycle [DEPTH];
+  longint beat_port_cycle [DEPTH];
+
   // Sample source and payload DMA
   function automatic bit beat_available(int number);
     logic [31:0] entry = beat_entry[number];
@@ -259,7 +288,7 @@ module pqr_tb;
     bit sample_taken = s_sample_tvalid && s_sample_tready && cycle >= 3;
     bit beat_taken = s_prevline_tvalid && s_prevline_tready && cycle >= 3;
     logic [31:0] entry;
-    int frame, number, beat_number, beat_frame;
+    int frame, number, beat_number, beat_frame, line_length, place;
 
     // Samples, and the beats that go with them
     beat_frame = -1;
@@ -273,7 +302,9 @@ module pqr_tb;
     end
     if (s_sample_tvalid && !s_sample_tready && cycle >= 3 && !source_entry[source_head][18])
       frame_input_waits[int'(source_entry[source_head][31:26])]++;
+    if (beat_taken) beat_port_cycle[beat_head] = cycle;
     if (sample_taken) begin
+      sample_port_cycle[source_head] = cycle;
       entry = source_entry[source_head];
       if (!entry[18]) begin
         frame = int'(entry[31:26]);
@@ -285,6 +316,16 @@ module pqr_tb;
           frame_idle_cycles[frame] += int'(cycle - frame_previous_taken[frame] - 1);
         end
         frame_previous_taken[frame] = cycle;
+        line_length = frame_ns[frame] * frame_nz[frame];
+        place = number / 6 % line_length;
+        if (place == 0) begin
+          line_start_taken[number % 6] = cycle;
+          line_start_line[number % 6] = number / 6 / line_length;
+        end
+        if (place == line_length - CLOSE_LEAD - 1) begin
+          close_sample_taken[number % 6] = cycle;
+          close_sample_line[number % 6] = number / 6 / line_length;
+        end
         beat_number = number - 6 * frame_nz[frame] * (frame_ns[frame] - 1);
         if (beat_number >= 0 && beat_number < frame_beats[frame]) begin
           frame_beats_due[frame]++;
@@ -340,6 +381,10 @@ module pqr_tb;
   int pending_frame [PENDING_MAX];
   bit pending_used [PENDING_MAX] = '{default: 0};
   bit pending_stale [PENDING_MAX] = '{default: 0};
+  bit pending_held [PENDING_MAX] = '{default: 0};
+  int pending_line [PENDING_MAX];
+  bit next_word_held = 0;
+  int next_word_line = 0;
   int pending_count = 0;
   int pending_size = PENDING_MAX;
   int coder_slot = -1;
@@ -358,6 +403,9 @@ module pqr_tb;
         pending_deadline[slot] = early ? cycle + EARLY_WINDOW : -1;
         pending_frame[slot] = frame;
         pending_stale[slot] = stale;
+        pending_held[slot] = next_word_held;
+        pending_line[slot] = next_word_line;
+        next_word_held = 0;
         pending_count++;
         return;
       end
@@ -382,7 +430,20 @@ module pqr_tb;
     logic [1:0] class_now;
     if (place == line_length - 1) begin
       class_now = count_entry[frame_count_base[frame] + line * 6 + stripe][31:30];
-      if (class_now == 2'd0 || class_now == 2'd3) schedule_count(frame, line, stripe, 1);
+      if (class_now == 2'd0 && count_hold_low >= 0 && line < frame_ny[frame] - 1) begin
+        hold_line[stripe] = line;
+        // Half of them at the last place allowed, the others spread over the line
+        hold_place[stripe] = line_length - CLOSE_LEAD - 1 - count_hold_lead;
+        if (pick(2) == 0) hold_place[stripe] = count_hold_low + pick(hold_place[stripe] - count_hold_low + 1);
+      end else if (class_now == 2'd0 || class_now == 2'd3) begin
+        schedule_count(frame, line, stripe, 1);
+      end
+    end
+    if (line >= 1 && hold_line[stripe] == line - 1 && place == hold_place[stripe]) begin
+      hold_line[stripe] = -1;
+      next_word_held = 1;
+      next_word_line = line - 1;
+      schedule_count(frame, line - 1, stripe, 1);
     end
     if (place == 0 && line >= 2 && count_entry[frame_count_base[frame] + (line - 2) * 6 + stripe][31:30] == 2'd1)
       schedule_count(frame, line - 2, stripe, 0);
@@ -391,6 +452,19 @@ module pqr_tb;
         for (int other = 0; other < 6; other++)
           if (late >= 0 && count_entry[frame_count_base[frame] + late * 6 + other][31:30] == 2'd1)
             schedule_count(frame, late, other, 0);
+  endfunction
+
+  // A held count of line y must reach the block after line y+1 of its stripe started at the port
+  function automatic void held_count_taken(logic [31:0] word, int line);
+    int stripe = int'(word[31:29]);
+    longint after_start = cycle - line_start_taken[stripe];
+    if (line_start_line[stripe] != line + 1 || after_start <= 0)
+      fail($sformatf("bench: held count %h of line %0d returned before line %0d of stripe %0d started", word, line, line + 1, stripe));
+    if (held_sent == 0 || after_start < held_after_start_min) held_after_start_min = after_start;
+    if (held_sent == 0 || after_start > held_after_start_max) held_after_start_max = after_start;
+    if (close_sample_line[stripe] != line + 1) held_before_close_take++;
+    else if (cycle - close_sample_taken[stripe] > held_after_close_take_max) held_after_close_take_max = cycle - close_sample_taken[stripe];
+    held_sent++;
   endfunction
 
   task automatic serve_coder();
@@ -405,6 +479,7 @@ module pqr_tb;
           fail($sformatf("bench: early count %h returned %0d cycles late", pending_word[coder_slot], cycle - pending_deadline[coder_slot]));
         if (pending_stale[coder_slot]) stale_taken++;
         else frame_counts_sent[pending_frame[coder_slot]]++;
+        if (pending_held[coder_slot]) held_count_taken(pending_word[coder_slot], pending_line[coder_slot]);
         pending_used[coder_slot] = 0;
         pending_count--;
         coder_slot = -1;
@@ -429,6 +504,29 @@ module pqr_tb;
       end
     end
   endtask
+
+  // Entry timing, from the port transfers to the index word's departure (see check_entry)
+  function automatic void check_entry_time(int frame, int number);
+    longint ready, expected;
+    int beat_number = number - 6 * frame_nz[frame] * (frame_ns[frame] - 1);
+    if (number > 0) begin
+      ready = sample_port_cycle[frame_source_first[frame] + number];
+      if (beat_number >= 0 && beat_number < frame_beats[frame] && beat_port_cycle[frame_beat_base[frame] + beat_number] > ready)
+        ready = beat_port_cycle[frame_beat_base[frame] + beat_number];
+      expected = ready + 17;
+      if (entry_previous_leave + 1 > expected) expected = entry_previous_leave + 1;
+      entry_checked++;
+      if (cycle != expected) begin
+        if (cycle > expected) entry_late++;
+        else entry_early++;
+        if (entry_late + entry_early <= 4)
+          fail($sformatf("case %s: index word %0d (%s) left m_index at cycle %0d, expected %0d: sample and beat at the ports by cycle %0d, previous word at %0d",
+                         frame_case[frame], number, position(frame, number), cycle, expected, ready, entry_previous_leave));
+        else errors++;
+      end
+    end
+    entry_previous_leave = cycle;
+  endfunction
 
   // Output sinks
   bit index_hold = 0, recon_hold = 0;
@@ -516,6 +614,7 @@ module pqr_tb;
           if ((index_seen & mask) != (expected[25:0] & mask))
             index_mismatch(frame, index_head - frame_index_base[frame], expected[25:0], index_seen);
           index_compared++;
+          if (check_entry) check_entry_time(frame, index_head - frame_index_base[frame]);
           coder_index_event(index_head);
           index_head++;
         end
@@ -1930,6 +2029,56 @@ module pqr_tb;
     set_sink_patterns(0, 16'h0, 0, 0, 16'h0, 0);
   endtask
 
+  // Count words held back past the start of the next line. The count of line y-1 of a stripe is
+  // accepted until the close of line y, and the decision at that close uses it. Each
+  // early count of rate_control reaches the block after line y+1 of its stripe has started at the
+  // port, with the index word of a place of that line up to count_hold_lead places before its closing
+  // sample, so that some arrive in the last cycles before the close. The limit field of every index
+  // word, COUNT_DROPS, COUNT_MISSING and LIMITS are compared with the model, which takes every early
+  // count as accepted. The entry timing is checked in both passes (see check_entry).
+  task automatic count_delay_pass(input string what, input bit full_rate);
+    int frame, expected;
+    held_sent = 0;
+    held_before_close_take = 0;
+    held_after_close_take_max = 0;
+    entry_checked = 0;
+    entry_late = 0;
+    entry_early = 0;
+    load_case("rate_control", frame);
+    if (frame < 0) return;
+    run_alone(frame, full_rate);
+    if (entry_checked != frame_samples[frame] - 1)
+      fail($sformatf("count delay, %s: entry time checked on %0d index words, expected %0d", what, entry_checked, frame_samples[frame] - 1));
+    if (entry_late + entry_early > 0)
+      fail($sformatf("count delay, %s: %0d index words left m_index later and %0d earlier than their entry allows", what, entry_late, entry_early));
+    report("entry time", $sformatf("%s: %0d index words left m_index 17 cycles after their sample and beat reached the ports, or right after the word before; %0d later, %0d earlier",
+                                   what, entry_checked, entry_late, entry_early));
+    expected = 0;
+    for (int number = 0; number < 6 * (frame_ny[frame] - 1); number++)
+      expected += int'(count_entry[frame_count_base[frame] + number][31:30] == 2'd0);
+    if (held_sent != expected) fail($sformatf("count delay, %s: %0d held count words returned, expected %0d", what, held_sent, expected));
+    report("count delay", $sformatf("%s: %0d early counts returned %0d to %0d cycles after the next line started at the port, %0d of them before its closing sample was taken, the others up to %0d cycles after",
+                                    what, held_sent, held_after_start_min, held_after_start_max, held_before_close_take, held_after_close_take_max));
+  endtask
+
+  // The close follows the closing sample's index word by about five stages (R0 to R4 after L7), so a
+  // word held to two places before it arrives a few cycles ahead of the close, and never with it.
+  task automatic test_count_delay();
+    dma_latency = 8;
+    count_hold_low = 0;
+    count_hold_lead = 2;
+    check_entry = 1;
+    set_stalls(0, 0, 0, 0, 1);
+    count_delay_pass("full rate", 1);
+    // Bubbles at the inputs only: with the sinks always ready an index word leaves a fixed time after
+    // its sample entered, so a word held to a place before the closing one still arrives before the close.
+    set_stalls(300, 300, 0, 0, 12);
+    count_delay_pass("input bubbles", 0);
+    check_entry = 0;
+    count_hold_low = -1;
+    set_stalls(0, 0, 0, 0, 1);
+  endtask
+
   // Register file
   typedef struct {
     logic [7:0] address;
@@ -2281,6 +2430,7 @@ module pqr_tb;
       "frames": test_frames();
       "closed": test_closed();
       "stall_pattern": test_stall_pattern();
+      "count_delay": test_count_delay();
       default: fail({"unknown test ", test});
     endcase
     repeat (20) @(posedge clk);
