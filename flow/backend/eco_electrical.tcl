@@ -108,13 +108,20 @@ proc span {net} {
 # loss. Slew and capacitance are repaired once more after the timing
 # repairs, since run r12's hold cells and setup buffers, placed after the
 # only repair_design, drove nets up to 1.38 ns (hold23549).
+# Hold takes 0.05 ns more than the flow's margin: the reroute and antenna
+# rounds after the repairs took run r16's u_core/u_beat_fifo/ring[11] from
+# its margin to 0.000 ns at ff aged. The slew margin covers the routed
+# detours of the new nets, which the estimate does not see: the bypass
+# nets through the east corridor came out 0.76 to 1.01 ns after a repair
+# to 10% in run r16, about a third over the 0.75 ns limit.
 set setup_margin 0.1
-repair_design -slew_margin 10 -cap_margin 10
+set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 0.05}]
+repair_design -slew_margin 35 -cap_margin 10
 buffer_stuck_nets
 repair -setup -setup_margin $setup_margin -skip_buffer_removal
-repair -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair -hold -hold_margin $hold_margin
 repair -setup -setup_margin $setup_margin -skip_buffer_removal
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 35 -cap_margin 10
 buffer_stuck_nets
 report_worst_slack -max
 report_worst_slack -min
