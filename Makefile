@@ -5,7 +5,7 @@ SIGNOFF = signoff run signoff/pqr.toml
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile NUM_CORES=$(NUM_CORES)
 PLACED = build/flow/results/sky130hd/pqr/base/3_place.odb
 
-.PHONY: ci ci-checks ci-function ci-place ci-placed ci-placed-bad ci-early model cases grade function place placed-checks early backend signoff signoff-run own-checks clean
+.PHONY: ci ci-checks ci-function ci-place ci-placed ci-placed-bad ci-early model cases grade function place placed-checks early layout backend signoff signoff-run views-checks own-checks clean
 
 # Everything that CI runs
 # The function checks run beside the flow, and the placed checks, their bad
@@ -62,7 +62,7 @@ early:
 # Clock tree, routing, GDS, ECO and hand-off views, from the placed database
 BACKEND_MAKE = $(MAKE) --no-print-directory -f flow/backend/Makefile
 
-backend: place
+layout: place
 	$(BACKEND_MAKE) import
 	$(BACKEND_MAKE) cts
 	# The stock global-route step stops in its incremental repair (GRT-0232),
@@ -70,17 +70,28 @@ backend: place
 	$(BACKEND_MAKE) grt-plain
 	$(BACKEND_MAKE) route
 	$(BACKEND_MAKE) eco
+
+backend: layout
 	$(BACKEND_MAKE) views
 
 # Every result from a clean checkout: the flow, the whole sign-off run and
-# the project's own checks. The own checks run even when sign-off fails.
-signoff: backend
-	$(MAKE) --no-print-directory -k signoff-run own-checks
+# the project's own checks. The sign-off run goes beside the views and the
+# own checks, which read the views' parasitics, and the own checks run even
+# when sign-off fails.
+signoff: layout
+	$(MAKE) --no-print-directory -k -j 2 signoff-run views-checks
 
 signoff-run:
 	$(SIGNOFF) -j $(NUM_CORES)
 
+views-checks:
+	$(BACKEND_MAKE) views
+	$(MAKE) --no-print-directory -k own-checks
+
 own-checks: reset-sim scan-sim hold-matrix aged-reports clock-report reset-paths checks-bad
+	$(BACKEND_MAKE) trunk-guides
+	$(BACKEND_MAKE) trunk-guides-bad
+	$(BACKEND_MAKE) trunks-routed
 	$(BACKEND_MAKE) trunks
 	$(BACKEND_MAKE) trunks-bad
 

@@ -15,6 +15,12 @@ and were fixed in the plan, the model and the RTL. R16 was behaviour that the
 plan left open, now settled there. R15 was already handled by the SRAM
 wrapper, and its directed test passes.
 
+The clock plan was revised for run r17 (clock gates copied to the leaves,
+an own tree of equal depth) together with a floorplan change (the top
+strip widened to about 100 um), and a fresh reading of the requirements and
+the revised plan raised R18 to R22. R18 was fixed before the tree went on;
+R19 is partly fixed; R20 to R22 are open or settled by a figure.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 8 30 25
@@ -196,3 +202,54 @@ wrapper, and its directed test passes.
      - Model unit tests (the example above alternated under the old law);
        bench run ``test=rate`` with case rate_hold, whose limits alternate
        under the old law.
+   * - R18
+     - A gate with 32 registers splits into two clusters of 16. Sixteen
+       sdfxtp_1 clock pins (1.7 fF) and 100 um of wire give about 50 fF on
+       an sdlclkp_4, the strongest gate of the kit, which is 159 ps at tt
+       (186 ps with sdfrtp_1). Level 1 buffers with 12 gates over 300 um
+       drive about 154 fF, 166 ps at tt on a clkbuf_16.
+     - high
+     - Clusters are also cut by estimated load: at most 40 fF on a leaf
+       cell and 110 fF on a level 1 buffer.
+     - Run r17 after the tree, STA at tt on placement estimates: no
+       register or SRAM clock pin over 150 ps (worst 148 ps), against 460
+       of 6,768 without the load limit. The gates' own clock pins reach
+       205 ps; sign-off's clock pin check counts only the registers.
+       Sign-off's clocks check on a routed run is still to come.
+   * - R19
+     - The root buffer was sized where its branch drivers stand and then
+       moved to the clk pin, 1,130 um away, where it drives about 0.27 pF
+       at 0.42 ns at ss. Long level 5 branches reach the same load, and
+       a load over the largest size is only counted.
+     - high
+     - The root stays at the pin and drives one buffer at the centre,
+       which drives the branch drivers beside it. Branches over the
+       largest size's load are still only counted.
+     - Run r17 after the tree: 5 of 2,180 clock cell outputs at 0.400 to
+       0.411 ns at ss on placement estimates (one in the bypass tree).
+       Sign-off's electrical check on a routed run is still to come.
+   * - R20
+     - The first cut of the tree runs down the middle of the central
+       region, where the predictor's loop sits, so loop registers on
+       either side share only the root, about 3.3 ns of uncommon clock
+       path and 0.5 ns of derate spread.
+     - medium
+     - None yet. The loop keeps its slack with the tree.
+     - ``scripts/loop_slack.tcl`` with propagated clocks on run r17's tree:
+       the worst loop stage (L1) keeps +0.80 ns, against +1.49 ns with
+       ideal clocks.
+   * - R21
+     - WEIGHT2 dout1[7] (29.0 fF in run r16) stands on WEIGHT2's top edge
+       in the bypass corridor, which keeps its 204 um height. Widening the
+       strip above the top SRAMs does not reach it.
+     - medium
+     - None yet.
+     - Sign-off's capacitance check on a routed run of the new floorplan.
+   * - R22
+     - The grade set's text said hold is checked fresh at ff while the own
+       reports also check it aged, where run r16 had 0.000 ns at
+       u_core/u_beat_fifo/ring[11]. The floorplan text gave planning-era
+       sizes (0.40 mm2, 2,820 x 1,880 um, a 1,350 um central region).
+     - low
+     - Plan text corrected; the ECO repairs hold to 0.10 ns.
+     - Plan review; hold matrix on a routed run.

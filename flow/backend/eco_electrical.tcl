@@ -173,7 +173,8 @@ foreach inst [$block getInsts] {
 }
 
 # Trunk nets without the rule
-# The trunk report takes every clock net that drives a repeater of the tree.
+# The trunk report takes every clock net that drives a repeater or a clock
+# gate of the tree.
 # In run r12 ten such nets had no rule: the clock ports' own nets, which
 # the input buffers turned into trunk links, and seven leaf-split nets that
 # drive repeaters. Their wires (42 pieces at 0.30 um on met3) made 152 of
@@ -207,6 +208,11 @@ proc clock_trunk_nets {} {
                 }
             } elseif {[regexp $gate $master] && $pin eq "CLK"} {
                 set next [[$inst findITerm GCLK] getNet]
+                if {$next ne "NULL"} {
+                    foreach load [$next getITerms] {
+                        if {[$load isInputSignal]} { set trunk 1 }
+                    }
+                }
             }
             if {$next ne "NULL"} { lappend queue $next }
         }
