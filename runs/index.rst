@@ -14,20 +14,23 @@ r05  4918f6f, b2fe073 RTL        global route       +0.06   0.00    +0.04 (flow)
 r06  a918f42, b2fe073 RTL        GDS                n/a     n/a     n/a             2            105 router  n/a
 r07  c0b615c config, r06 layout  whole sign-off     -0.311  n/a     -0.996 (shift)  2            42 deck     0.636 mm2
 r08  f837e71                     detailed place     +0.026  0.00    n/a             n/a          n/a         0.627 mm2
-r09  r08 layout, backend steps    global route       -0.06   -0.09   -0.03 (flow)    2            n/a         n/a
+r09  r08 layout, backend steps   global route       -0.06   -0.09   -0.03 (flow)    2            n/a         n/a
 r10  55bebbf, r09 database       detailed route     n/a     n/a     n/a             n/a          0 router    n/a
 r11  f805f97 to 6cef3e5          whole sign-off     +0.237  0.00    +0.086 (so)     16 (GRT)     10 deck     0.667 mm2
 r12  e3df86a, r11 routed db      whole sign-off     -0.047  -0.047  +0.073 (so)     16 (GRT)     0 deck      0.676 mm2
 r13  f0da619, clean clone        detailed route     n/a     n/a     n/a             16 (GRT)     0 router    n/a
 r14  944e5e6, r12 routed db      ECO (stopped)      +0.66   n/a     -0.58 (routed)  n/a          n/a         n/a
 r15  d53817e to 862bbeb, empty   whole sign-off     +0.290  0.00    +0.097 (so)     19 (GRT)     0 deck      0.676 mm2
-r16  ed4b55a, 2dc575c, r15 db   whole sign-off     +0.336  0.00    +0.094 (so)     19 (GRT)     0 deck      0.677 mm2
+r16  ed4b55a, 2dc575c, r15 db    whole sign-off     +0.336  0.00    +0.094 (so)     19 (GRT)     0 deck      0.677 mm2
+r17  c6a4d4e to d7dd282          detailed route     +0.779  0.00    +0.081 (so)     19 (GRT)     0 router    0.619 mm2
 ===  ==========================  =================  ======  ======  ==============  ===========  ==========  ==========
 
 WNS is setup at ss_100C_1v60 with the aged grade set: with ideal clocks and
 placement parasitics up to r03 and at r08 (there with the clear arcs timed),
 from the flow's report at r05 and r09, and from the sign-off run with
-extracted parasitics at r07, r11, r12, r15 and r16 (so: sign-off's hold). Run r14's are the ECO's first
+extracted parasitics at r07, r11, r12, r15 and r16 (so: sign-off's hold),
+and at r17 from sign-off's timing checks on the routed database before the
+ECO. Run r14's are the ECO's first
 readings on the routed database, before its repairs. Overflow is the
 placer's routability estimate (tiles) at r02 and r03 and global routing's
 count after. Cell area is the flow's synthesized or placed standard-cell

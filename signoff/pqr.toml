@@ -3,10 +3,15 @@ design = "design.json"
 
 related_clocks = [["clk", "lite_clk"]]
 
+# The final database by default; -D stage=base/5_route judges the routed
+# database before the ECO (the GDS-based checks then have nothing to read).
+[vars]
+stage = "eco/6_final"
+
 [files]
 synth = "build/backend/results/sky130hd/pqr/base/1_2_yosys.v"
-odb = "build/backend/results/sky130hd/pqr/eco/6_final.odb"
-gds = "build/backend/results/sky130hd/pqr/eco/6_final.gds"
+odb = "build/backend/results/sky130hd/pqr/$stage.odb"
+gds = "build/backend/results/sky130hd/pqr/$stage.gds"
 
 # Run-time copies of the kit's views: the LEF with antenna gate areas on the
 # inputs, and the Liberty with 0.10 ns in place of the 0.04 ns transition

@@ -1,0 +1,208 @@
+Clock gates at the leaves and a wider top strip
+===============================================
+
+Run r17 rebuilds the frozen RTL (88c9734) from a new placement with two
+changes against run r16: the SRAM columns stand 55.2 um lower, and the clk
+and lite_clk trees are built by the project's own script with the clock
+gates copied to the leaves (doc/plan.rst, Clock tree). Synthesis was kept
+from the earlier build; the floorplan, placement, tree and global route ran
+from committed scripts on 8 threads, detailed routing on 10.
+
+Why the tree changed
+--------------------
+
+Run r16's tree came from the tree builder with a separate tree below each of
+the 77 clock gates. A gated register sat up to four stages deeper than a
+free one, and the balancing padded every other branch to the deepest
+(1,064 pad stages in the flow and 43 in the ECO). Every register saw about
+7.1 ns at ss aged, 1,359 clock nets were trunk nets, mostly short links
+between pads that the router wires on met1 and met2, and one register
+hung alone on a leaf buffer 1 mm away (286 ps at tt).
+
+Trials on run r15's placement
+-----------------------------
+
+The tree was judged on run r15's placed database first, with a probe in
+place of the post-tree hook that read the late clock arrivals at ss aged on
+placement estimates. Each line is one trial; arrivals are the tenth
+percentile and the latest register of clk.
+
+==================================================  ===========  ===============
+Trial                                               Leaf cells   clk at ss aged
+==================================================  ===========  ===============
+quarters by count, root at the core centre          1,162        4.94-6.38 ns
+same with a buffer at the pin, buffers by load      759          4.12-5.09 ns
+quarters by place down to 16 leaf cells a box       759          7 levels, dropped
+quarters by place to 400 um boxes, groups inside    759          5.26-5.89 ns
+same, root at the pin                               759          4.73-5.38 ns
+same, branch drivers on the two upper levels        759          4.35-5.01 ns
+==================================================  ===========  ===============
+
+The count split put the few leaf cells of the SRAM strips into wide groups
+with long nets, up to 1.1 ns late. Quarters by place keep each level's
+wires about as long everywhere, and the root at the centre drove 0.76 pF at
+1.07 ns until the two upper levels took a driver for each branch. A first
+swap balance that timed every candidate cell was stopped after three
+minutes without a result; the committed one picks cells from a table of
+their added delay and checks slews and lateness once per pass.
+
+On the new placement
+--------------------
+
+Three trees were built on run r17's placement before the one that went on:
+
+========================================  ========  ========  ==========  ============
+Clusters                                  Gates     Pads      Skew (ss)   Slew at tt
+========================================  ========  ========  ==========  ============
+20 registers, 200 um                      731       323       0.455 ns    4,259 of 7,499 over
+16 registers, 100 um                      1,280     212       0.465 ns    460 of 6,768 over
+16, 100 um, 40 fF leaf, 110 fF level 1    1,411     162       0.437 ns    none of 6,768 over
+========================================  ========  ========  ==========  ============
+
+Slew here is the worst register and SRAM clock pin at tt on placement
+estimates, by an own STA report. The first tree's counts take in the gates'
+own clock pins as well. sdlclkp_4 is the strongest gate of the kit, and at 20
+registers over 200 um it drives about 60 fF, so the clusters are now cut by
+their estimated load too, as a design review of the revised plan asked.
+The third tree's log::
+
+    clock_build: 77 clock gates, 1411 after the copies
+    clock_build: clk has 407 registers in 107 leaf groups and 1532 leaf cells
+    clock_build: lite_clk has 156 registers in 25 leaf groups and 25 leaf cells
+    clock_build: clk tree of 5 levels above 1532 leaf cells, 0 repeaters over 1130 um from the pin
+    clock_balance: swaps on clk, lite_clk, late arrivals 2.645 to 5.247 ns, target 4.997 ns
+    clock_balance: 109 tree buffers swapped on clk, lite_clk
+    clock_balance: 162 pad buffers on clk, lite_clk
+    post_cts: clk mean 4.61 ns, lite_clk mean 4.51 ns
+    repair_timing ... Inserted 354 hold buffers.
+    worst slack max 0.02, worst slack min 0.05
+
+``scripts/clock_report.tcl`` on the tree's database (placement estimates)::
+
+    clock      corner      min     mean      max     skew   sinks
+    clk        ss        4.390    4.606    4.827    0.436    6338
+    lite_clk   ss        4.420    4.512    4.614    0.194     156
+    clk        ff        1.654    1.749    1.836    0.182    6338
+    clock_report: PASS
+
+At ss, five clock cell outputs reach 0.40 to 0.41 ns (the bypass tree's
+clkbuf_1_0_0_bypass_clk and four clkbuf_16 branch buffers). The loop stages
+keep +0.80 ns of setup with the clocks propagated (``scripts/loop_slack.tcl``
+with the tree, L1 the worst), against +1.49 ns with ideal clocks: the first
+cut of the tree runs through the loop, as the review pointed out, and
+costs 0.69 ns of derate on the uncommon clock path.
+
+============================  =======================  ========================
+Figure                        Run r16                  Run r17 after the tree
+============================  =======================  ========================
+clk insertion at ss (mean)    7.13 ns (routed)         4.61 ns
+clk skew at ss                0.444 ns                 0.437 ns
+clock gates                   77                       1,411
+clock buffers in clk          2,656                    559
+pad stages                    1,107                    162, and 109 swaps
+trunk nets                    1,359                    469
+hold buffers after the tree   14 (run r11)             354
+============================  =======================  ========================
+
+The insertion delay is about 4.6 ns, not the 3 ns first hoped for. Eight
+stages lie between the pin and a register, and at ss aged a clock buffer
+takes 0.4 to 0.6 ns. Fewer levels over a 2.87 x 1.91 mm core would put more
+than 0.25 pF on a clkbuf_16, past the 0.40 ns clock transition limit.
+
+The hold buffers rose from 14 to 354: the new tree is balanced to 0.44 ns
+rather than run r11's 0.38 ns, and clk and lite_clk no longer share a root.
+
+Global route
+------------
+
+The global route (``flow/backend/global_route.tcl``, the clock nets held to
+met3 and met4 and the 469 trunk nets under the trunk rule) ended without
+overflow in its first route; the incremental routes after the repairs
+left 19 gcells one or two over, around RATE and in the predictor, for the
+detailed router. One trunk net lost its rule to congestion in the first
+route (GRT-0273, clock_tree_clk_146_net). The repairs on the global
+routes::
+
+    [INFO GRT-0096] Final congestion report:
+    Total          2280530        534772           23.45%             0 /  0 /  0
+    [INFO RSZ-0034] Found 311 slew violations.
+    [INFO RSZ-0038] Inserted 168 buffers in 218 nets.
+    [INFO RSZ-0094] Found 474 endpoints with setup violations.
+        final | ... |    0.008 | ... | u_rate_estimate/u_mem_rate/u_macro/addr1[7]
+    [INFO RSZ-0032] Inserted 13 hold buffers.
+    worst slack max -0.02
+    worst slack min -0.02 (removal at u_core/shadow_omega[1]/RESET_B)
+
+The new guide check (``scripts/trunk_guides.py``) reads the 469 trunk
+nets' guides: 4,762 met1 and met2 guides, every one of them pin access.
+The trunk nets therefore take met3 and met4 from the first route; what is
+left for the trunk report is the detailed router's wire inside the pin
+gcells.
+
+Equivalence was not run on the tree's netlist. The scan shift simulation
+(10 chains, 1,049 shifts) and the four-state reset simulation (17,250
+samples, none unknown) pass on it (``tests/scan``, ``tests/reset`` on a
+netlist written from the tree's database).
+
+Detailed route
+--------------
+
+The detailed route ran the full schedule on 10 threads in 44 min and ended
+with no violation (3.73 m of wire). Its convergence matched run r15's
+(38,215, 21,353 and 19,946 violations after the first three passes,
+against 37,696, 20,807 and 19,305).
+
+Sign-off's timing, clocks and electrical checks on the routed database,
+before the ECO (``signoff run signoff/pqr.toml -D stage=base/5_route
+--only parasitics,slack,clocks,electrical -j 3``)::
+
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        42 of 42 items passed
+    FAIL  clocks       22 of 23 items passed
+            fail pending/slew/*: nothing fails under the pending row pqr:clocks:slew/*: remove the row
+    OPEN  electrical   11 of 19 items passed
+    figures: setup_slack_ns=0.77857 hold_slack_ns=0.080905 port_skew_ns=0.21300 clock_slew_ps=147.587
+
+    pass slew/func/tt_025C_1v80 147.59 ps (at most 150), u_rate_control/count_drops[5]$_DFFE_PN0P_/CLK; 0 of 6754 pins over
+    pass port_skew/func/ss_100C_1v60/clk 0.21301 ns (at most 0.5) ... 0 of 227 port registers over
+    fail capacitance/func/ss_100C_1v60: 1 pins over; worst bypass_clk 278.7 fF (at most 198.7)
+    fail slew/func/ss_100C_1v60: 347 pins over; worst u_predictor/g_product[0].u_tree/_6402_/C 3.43 ns
+
+The clocks check fails only on its pending row, which expects the clock
+pin slew to fail. The only capacitance miss is the bypass_clk port ahead
+of the ECO's input buffers: no SRAM read-data pin is over its 27.56 fF,
+against nine in run r16, so the wider strip did what it was for. The slew
+misses at ss are what the ECO's repairs take; run r16's routed database
+had them too.
+
+The project's own checks on the routed database:
+
+- ``scripts/clock_report.tcl`` on the extracted parasitics: clk 3.980 to
+  4.535 ns at ss (mean 4.286), skew 0.555 ns, over the plan's 0.5 ns; at
+  ff 0.196 ns. The ECO's second session balances on these arrivals.
+- ``scripts/clock_trunks.py``: 2,518 deviations on 417 of the 469 trunk
+  nets (met1 910, met2 1,608), pieces of 0.2 to 26.8 um (median 2.8 um)
+  that the detailed router lays beside the pins inside their gcells; run
+  r15's routed database had 2,361 by the same definition. The trunk nets
+  themselves run on met3 and met4.
+
+================================  ========================  ========================
+Figure                            Run r16, after the ECO    Run r17, before the ECO
+================================  ========================  ========================
+setup at ss aged (sign-off)       +0.336 ns                 +0.779 ns
+hold (sign-off)                   +0.094 ns                 +0.081 ns
+clock pin slew at tt              286 ps, 19 pins over      147.6 ps, none over
+port skew, clk at ss              0.259 ns                  0.213 ns
+read-data pins over capacitance   9                         none
+trunk nets, deviations            1,359, 3,853              469, 2,518
+================================  ========================  ========================
+
+What was not run
+----------------
+
+The ECO was started on the routed database at the end of the session and
+its result is not part of this record, nor is a whole sign-off run,
+equivalence, the views or the own checks other than those above. Stage
+times on this machine: floorplan 2 min, placement 42 min, tree 8 min,
+global route 18 min, detailed route 45 min (placement on 8 threads, the
+route on 10).

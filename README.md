@@ -18,16 +18,19 @@ LEFT, WEIGHT2 and WEIGHT3 east, RATE south, the logic in the central region
 and the bypass bus crossing the corridor between the SRAM columns. The placed
 floorplan by unit is in doc/images/pqr_placed.png.
 
-**The block is not signed off.** Run r16 (runs/r16_eco_second_session.rst)
-reran the ECO's second session, with the changes of commits ed4b55a and
-2dc575c, on the first-session result of run r15, which rebuilt the
-frozen RTL from an empty build folder. The whole `signoff run --record` on
-its database gives SIGNOFF OPEN: 27 checks pass (antennas, DRC and LVS
-among them), and only clocks (clock pin slew at tt) and electrical (slew
-and capacitance at ss) fail, on items that signoff/pending lists
-(runs/signoff.csv). Of the project's own checks, all pass but the clock
-trunk report. What is open is listed below and in
-signoff/pending.
+**The block is not signed off.** The last whole sign-off run is run r16's
+(runs/r16_eco_second_session.rst): SIGNOFF OPEN with 27 checks passing,
+and clocks (clock pin slew at tt) and electrical (slew and capacitance at
+ss) failing on items that signoff/pending lists (runs/signoff.csv). Run
+r17 (runs/r17_gates_at_leaves.rst) rebuilt the frozen RTL with the clock
+gates copied to the leaves, an own clock tree of equal depth and a wider
+strip above the top SRAMs, and reached the detailed route. Sign-off's
+timing, clocks and electrical checks on that routed database, before the
+ECO, pass clock pin slew (148 ps at tt, none of 6,754 pins over), port
+skew and every setup and hold item, and find no SRAM read-data pin over
+its capacitance. The ECO and the whole sign-off run on run r17 have not
+been run to their end. Of the project's own checks, the clock trunk
+report still fails.
 
 ## Targets and results
 
@@ -47,18 +50,18 @@ list as committed with runs/r16_eco_second_session.rst).
 | AXI4-Lite clock, bypass clock | 40 MHz synchronous to clk; 62.5 MHz asynchronous | lite_clk timed as synchronous, bypass_clk joins neither (crossings check passes) | run r16, sign-off |
 | Modes, scan and clock gating | func and shift at 20 MHz; full scan; clock gating | both modes timed; 10 chains flushed on the final netlist; 77 clock gates | run r16, tests/scan |
 | Port budgets | samples 5.0, previous line 6.8, count 5.6, indices 5.0, reconstructed 6.8, AXI4-Lite 12.5, bypass 7.2 ns | constrained as specified in constraints/func.sdc (sdc and constrained checks pass); port skew on clk passes, 0.259 ns against 0.5 ns at ss (run r15: 0.504 ns) | run r16, sign-off |
-| Maximum transition | 0.75 ns data, 0.40 ns clock | fails at ss: 178 pins over their slew limit (worst 1.01 ns, on about 15 bypass-output and SRAM address nets with their antenna diodes; none at tt or ff) and 9 SRAM read-data pins over capacitance (worst LEFT dout1[13] 94.8 fF against 27.56 fF); run r15: 405 slew pins (3.72 ns) and 21 capacitance pins | run r16, sign-off (electrical) |
-| Clock trunks on met3/met4 at twice minimum width | every clock net above the leaf buffers; a report that fails on any deviation | fails: 3,853 deviations on 1,359 trunk nets, all of them met1 (1,681) or met2 (2,172) wire away from the pins; every trunk net carries the rule (run r15: 3,760); it also fails on its bad case, as it must | run r16, scripts/clock_trunks.py |
+| Maximum transition | 0.75 ns data, 0.40 ns clock | fails at ss: 178 pins over their slew limit (worst 1.01 ns, on about 15 bypass-output and SRAM address nets with their antenna diodes; none at tt or ff) and 9 SRAM read-data pins over capacitance (worst LEFT dout1[13] 94.8 fF against 27.56 fF); run r15: 405 slew pins (3.72 ns) and 21 capacitance pins; run r17's routed database before the ECO has no SRAM read-data pin over its capacitance (only the bypass_clk port, 278.7 fF, ahead of the ECO's input buffers) and 347 slew pins at ss ahead of the ECO's repairs | run r16, sign-off (electrical); run r17 routed, sign-off --only electrical |
+| Clock trunks on met3/met4 at twice minimum width | every clock net above the leaf buffers; a report that fails on any deviation | fails: 3,853 deviations on 1,359 trunk nets, all of them met1 (1,681) or met2 (2,172) wire away from the pins; every trunk net carries the rule (run r15: 3,760); it also fails on its bad case, as it must; run r17 routed: 2,518 deviations on 417 of 469 trunk nets (met1 910, met2 1,608), all inside the pin gcells, since every met1 and met2 guide of a trunk net is pin access (scripts/trunk_guides.py) | run r16, scripts/clock_trunks.py; run r17 routed |
 | Outline | 3:2 at 45% starting utilization, fixed at RTL freeze | 2,916.4 x 1,958.4 um = 5,711,478 um2; die_area goal passes | run r16, sign-off |
 | Pin edges | samples, previous line, AXI4-Lite north; coder, count, reconstructed south; bypass in west, out east | held by the floorplan check to flow/pin_table.txt | CI, placed checks |
 | Layers | signals met1 to met4, power met4 and met5 | signals on met1 to met4, power on met4 and met5; the routing check passes | run r16, sign-off (routing) |
 | Static IR drop | 3% per rail, 6 mW per SRAM | 0.43% on VDD (7.76 mV) and 0.42% on VSS at 160.2 mW (tt, workload activity; SRAMs at 6 mW each) | run r16, sign-off (ir) |
 | Cells | about 36,000 (locked planned size 72,000) | 39,091 by stock mapping (r01); 82,404 cells in the flow's netlist | runs r01, r08 |
-| Clock skew (clk), plan | 0.5 ns at ss | passes: 0.444 ns at ss (6.947 to 7.391 ns), 0.178 ns at ff; run r15 0.827 ns, run r12 1.410 ns | run r16, scripts/clock_report.tcl |
-| Clock pin slew, sign-off | 150 ps at tt | fails: 286 ps on 19 of 6,754 clock pins (run r12: 205 ps on 4) | run r16, sign-off (clocks) |
+| Clock skew (clk), plan | 0.5 ns at ss | passes: 0.444 ns at ss (6.947 to 7.391 ns), 0.178 ns at ff; run r15 0.827 ns, run r12 1.410 ns; run r17: 0.437 ns after the tree, 0.555 ns on the routed database ahead of the ECO's balance (fails) | run r16, scripts/clock_report.tcl; run r17 |
+| Clock pin slew, sign-off | 150 ps at tt | fails: 286 ps on 19 of 6,754 clock pins (run r12: 205 ps on 4); run r17 routed, before the ECO: passes, 147.6 ps, none of 6,754 pins over | run r16, sign-off (clocks); run r17 routed, sign-off --only clocks |
 | Reset | no control output unknown after reset; clear paths timed | reset simulation on the final netlist passes (17,250 samples); clear paths pass at ss aged and ff fresh and aged: worst setup +0.065 ns (u_rst_lite to the clk registers; run r15: -0.042 ns), removal +0.111 ns at ff aged | run r16, tests/reset, scripts/check_reset_paths.tcl |
 | Routing, antennas, DRC, LVS | clean | routing 6 of 6, antennas (0 nets; run r15: 2), LVS 10 of 10 and DRC 3 of 3 pass | run r16, sign-off |
-| Testbench, mutants, coverage | every run; 85% of 30 and 70% of 20 mutants; 90% lines and branches | 11 of 11 runs, 16 of 16 items; mutants 27 of 30 and 20 of 20; lines 99.7%, branches 98.7% | `make function` on 88c9734 (run r08) |
+| Testbench, mutants, coverage | every run; 85% of 30 and 70% of 20 mutants; 90% lines and branches | 11 of 11 runs, 16 of 16 items; mutants 27 of 30 and 20 of 20; lines 99.7%, branches 98.7%; with run test=count_delay 12 runs, 17 of 17 items, mutants 28 of 30 and 20 of 20 | `make function` on 88c9734 (run r08); CI rehearsal of cf3c2bc |
 | Equivalence, RTL match | proved | equiv 6 of 6, rtl 7 of 7 | run r16, sign-off |
 | Hand-off abstracts | within 20 ps of the block | passes: 10 Liberty views (ss aged and fresh, tt, ff fresh and aged, each with its early view), 1,484 arcs each, worst 2.3 ps; LEF pins and obstructions checked; fails on its damaged copy (run r12: 150.6 ps) | run r16, `make views`, scripts/check_abstract.py |
 
@@ -80,7 +83,7 @@ from a report, a review or a failing test.
 ## Status
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the review
-table (doc/design_review.rst, R1 to R17), the reference model and its tests,
+table (doc/design_review.rst, R1 to R22), the reference model and its tests,
 the RTL at P_MAX = 3 (the smallest setting at which every weight memory
 serves, run r01), the self-checking testbench with mutants and coverage,
 the constraints and generated grade set, the flow through detailed
@@ -89,53 +92,52 @@ clean checkout rebuilds (runs r13 and r15, 2 h 18 min to the detailed
 route). Flow stages rerun only when their inputs' content changes
 (flow/stamp.py). CI takes 13 to 18 minutes from a clean clone.
 
-The block is not signed off. Run r16 is the current record
-(runs/r16_eco_second_session.rst). Its second ECO session estimates the
-wire of the nets its repairs make, balances the clock tree once more on
-extracted arrivals and splits antenna nets that diodes cannot fix. Against
-run r15 it closes antennas (2 nets to 0), port skew (0.504 to 0.259 ns),
-the plan's clock skew (0.827 to 0.444 ns at ss) and the reset paths
-(-0.042 to +0.065 ns), and cuts the data slew pins at ss from 405 to 178
-and the capacitance pins from 21 to 9. Open, each with its figure in
-signoff/pending:
+The block is not signed off. Run r16 is the last whole sign-off run
+(runs/r16_eco_second_session.rst) and run r17 the newest layout
+(runs/r17_gates_at_leaves.rst, to the detailed route). Open, each with its
+figure in signoff/pending:
 
-- Clock pin slew at tt: 286 ps against 150 ps on 19 of 6,754 pins. The
-  worst register's leaf buffer stands at a branch point of the gated
-  stage_clock[4] tree, 1 mm from its one register; the others are leaf-split
-  groups driven from their leaf buffer's place 650 to 950 um away. Three
-  attempts are recorded (the tree's slew target, run r11; split copies at
-  the groups' centres, run r12; copies beside the leaf buffer, runs r15 and
-  r16). Moving such leaf buffers to their registers is the next step.
-- Electrical at ss: 178 slew pins over 0.75 ns (worst 1.01 ns) on about 15
-  bypass-output nets through the corridor between the east SRAMs and on
-  LEFT's addr1[0] and [1], with their antenna diodes; none at tt or ff. Nine
-  SRAM read-data pins are over their 27.56 fF (worst LEFT dout1[13],
-  94.8 fF): six dout1 nets of LEFT and PREV run 253 to 585 um for spans of
-  85 to 121 um, because their one load stands in the 40 um strip north of
-  the macros where both top SRAMs' read ports fan out. Rerouting them gave
-  the same wire; a buffer at each far read-data pin congested that strip
-  and stopped the detailed route (run r16's first start); widening the
-  strip is a floorplan change.
-- Hold at ff aged is met with no margin (0.000 ns at
-  u_core/u_beat_fifo/ring[11], hold matrix and aged reports): the clock
-  balance delayed that register's clock, and the ECO repairs hold to its
-  own fast corner's margin.
-- Clock trunk report: 3,853 deviations, all met1 or met2 wire of trunk
-  nets away from their pins (every trunk net carries the rule). Three
-  attempts are recorded (the rule alone through the full route schedule,
-  runs r06 and r11; every trunk net rerouted whole under the rule after the
-  ECO, run r12; met3 and met4 only for the trunk nets, run r14's trial,
-  which left 152 deviations but 11,904 router violations). What limits the
-  class is met3's room: the 0.60 um trunks do not fit beside the signal
-  wire already there, and the detailed router has no way to route a subset
-  of nets first.
+- Clock pin slew at tt: 286 ps against 150 ps on 19 of 6,754 pins in run
+  r16, where a gated subtree's leaf buffer stood 1 mm from its register.
+  Run r17 copies each clock gate to the clusters of its registers, and on
+  its routed database sign-off's clocks check passes this item (147.6 ps,
+  none over) before the ECO. Whether the ECO keeps it is not yet known.
+- Electrical at ss: run r16 had 178 slew pins over 0.75 ns (worst 1.01 ns)
+  on bypass-output nets through the corridor between the east SRAMs and on
+  LEFT's addr1[0] and [1], and nine SRAM read-data pins over their
+  27.56 fF, whose loads stood in the 40 um strip above PREV and LEFT. Run
+  r17 widens that strip to 100 um, and its routed database has no
+  read-data pin over capacitance; the ECO's second session now repairs
+  slew with a 35% margin for the routed detours. Neither has been judged
+  on an ECO database yet.
+- Hold at ff aged was met with no margin in run r16 (0.000 ns at
+  u_core/u_beat_fifo/ring[11]); the ECO now repairs hold to 0.10 ns, not
+  yet run.
+- Clock trunk report: run r16 had 3,853 deviations, met1 or met2 wire of
+  trunk nets away from their pins, on 1,359 trunk nets, most of them short
+  links between pad stages. Four attempts are recorded: the rule alone
+  through the full route schedule (runs r06 and r11), every trunk net
+  rerouted whole under the rule after the ECO (run r12), met3 and met4
+  only for the trunk nets (run r14's trial, 152 deviations but 11,904
+  router violations), and run r17's tree with the gates at the leaves,
+  469 trunk nets whose global-route guides are met3 and met4 away from
+  every pin. Run r17's routed database still has 2,518 deviations on 417
+  of them: met1 and met2 pieces that the detailed router lays beside the
+  pins (median 2.8 um, nine in ten under 8.7 um, the longest 26.8 um),
+  where the report allows wire within 1.5 um of a pin.
+- The plan's clock skew at ss: 0.555 ns on run r17's routed database
+  against 0.5 ns, before the ECO's balance on extracted arrivals (0.437 ns
+  after the tree on estimates).
 - The locked planned size (`cells = 72,000`) is twice the requirements'
   figure of about 36,000. It matches the flow's way of counting, which maps
   each full adder into several gates.
-- Two mutants survive in the limit-ready guard of the rate controller, which
-  no input reaches because a line's decision always lands 48 slots before the
-  next line starts. A third, the lost reset of shadow_ny, cannot show: the
-  core is closed after every reset until an apply loads the shadow.
+- Two mutants survive. One stops the limit-ready guard of the rate
+  controller from holding the entry, which no input reaches: a line's
+  decision lands 48 slots before the next line can start, whenever the
+  coder returns its count (run test=count_delay holds every count past
+  the next line's start, and killed the guard's other mutant). The lost
+  reset of shadow_ny cannot show, since the core is closed after every
+  reset until an apply loads the shadow.
 - No release has been made: no clean-checkout `make signoff` has run to its
   end (run r15 rebuilt everything from an empty build folder, but with two
   commits taken in while it ran; run r16 reran only the ECO's second
