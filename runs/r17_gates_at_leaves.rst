@@ -163,6 +163,9 @@ before the ECO (``signoff run signoff/pqr.toml -D stage=base/5_route
     OPEN  electrical   11 of 19 items passed
     figures: setup_slack_ns=0.77857 hold_slack_ns=0.080905 port_skew_ns=0.21300 clock_slew_ps=147.587
 
+    pass setup/func/ss_100C_1v60 0.77857 ns (at least 0), u_rate_estimate/u_mem_rate/read_data[24]$_DFF_P_/Q to u_rate_estimate/r3_k[0]$_DFF_P_/D
+    pass hold/func/ff_n40C_1v95 0.080905 ns (at least 0), u_predictor/u2_weights[105]$_DFF_P_/Q to u_predictor/u2_weights[106]$_DFF_P_/SCD
+    pass removal/func/ff_n40C_1v95 0.096529 ns (at least 0), u_rst_core/second_stage$_DFF_P_/Q to u_core/shadow_omega[1]$_DFF_PN0_/RESET_B
     pass slew/func/tt_025C_1v80 147.59 ps (at most 150), u_rate_control/count_drops[5]$_DFFE_PN0P_/CLK; 0 of 6754 pins over
     pass port_skew/func/ss_100C_1v60/clk 0.21301 ns (at most 0.5) ... 0 of 227 port registers over
     fail capacitance/func/ss_100C_1v60: 1 pins over; worst bypass_clk 278.7 fF (at most 198.7)
@@ -196,6 +199,22 @@ port skew, clk at ss              0.259 ns                  0.213 ns
 read-data pins over capacitance   9                         none
 trunk nets, deviations            1,359, 3,853              469, 2,518
 ================================  ========================  ========================
+
+Layout
+------
+
+.. image:: ../doc/images/pqr_r17_routed_units.png
+
+The routed database by unit (scripts/layout_boxes.tcl and
+scripts/layout_picture.py): the SRAM columns 55 um lower than in run r16,
+the strip above PREV and LEFT at about 100 um with the top SRAMs' capture
+registers in it.
+
+.. image:: ../doc/images/pqr_r17_clock_cells.png
+
+The same database by clock cell (PQR_BOX_MODE=clock): gate copies red,
+tree buffers blue, leaf buffers green, pad stages yellow. The gate copies
+follow the predictor's stage registers across the central region.
 
 What was not run
 ----------------

@@ -13,6 +13,10 @@ COLOURS = {
     "u_rate_control": 0xe07070,
     "u_regfile": 0x8e5cb8,
     "u_bypass": 0x202020,
+    "clock_gate": 0xd02020,
+    "clock_tree": 0x1040c0,
+    "clock_leaf": 0x20a040,
+    "clock_pad": 0xe0a000,
     "top": 0xd0d0d0,
 }
 
