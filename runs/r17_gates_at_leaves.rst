@@ -139,7 +139,7 @@ The trunk nets therefore take met3 and met4 from the first route; what is
 left for the trunk report is the detailed router's wire inside the pin
 gcells.
 
-Equivalence was not run on the tree's netlist. The scan shift simulation
+The scan shift simulation
 (10 chains, 1,049 shifts) and the four-state reset simulation (17,250
 samples, none unknown) pass on it (``tests/scan``, ``tests/reset`` on a
 netlist written from the tree's database).
@@ -177,6 +177,16 @@ of the ECO's input buffers: no SRAM read-data pin is over its 27.56 fF,
 against nine in run r16, so the wider strip did what it was for. The slew
 misses at ss are what the ECO's repairs take; run r16's routed database
 had them too.
+
+Equivalence, structure, crossings and the RTL match pass on the routed
+database, gate copies and all (``--only equiv,structure`` and
+``--only rtl,crossings``)::
+
+    PASS  structure    7 of 7 items passed, 59 s
+    PASS  equiv        6 of 6 items passed, 70 s
+    PASS  crossings    4 of 4 items passed, 95 s
+    PASS  rtl          7 of 7 items passed, 381 s
+            note: not a full proof: 41 of 20826 compare points rest on 20000 random cycles (u_mapper.l5_product[40] ...)
 
 The project's own checks on the routed database:
 
@@ -220,8 +230,8 @@ What was not run
 ----------------
 
 The ECO was started on the routed database at the end of the session and
-its result is not part of this record, nor is a whole sign-off run,
-equivalence, the views or the own checks other than those above. Stage
+its result is not part of this record, nor is a whole sign-off run, the
+views or the own checks other than those above. Stage
 times on this machine: floorplan 2 min, placement 42 min, tree 8 min,
 global route 18 min, detailed route 45 min (placement on 8 threads, the
 route on 10).

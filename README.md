@@ -62,7 +62,7 @@ list as committed with runs/r16_eco_second_session.rst).
 | Reset | no control output unknown after reset; clear paths timed | reset simulation on the final netlist passes (17,250 samples); clear paths pass at ss aged and ff fresh and aged: worst setup +0.065 ns (u_rst_lite to the clk registers; run r15: -0.042 ns), removal +0.111 ns at ff aged | run r16, tests/reset, scripts/check_reset_paths.tcl |
 | Routing, antennas, DRC, LVS | clean | routing 6 of 6, antennas (0 nets; run r15: 2), LVS 10 of 10 and DRC 3 of 3 pass | run r16, sign-off |
 | Testbench, mutants, coverage | every run; 85% of 30 and 70% of 20 mutants; 90% lines and branches | 11 of 11 runs, 16 of 16 items; mutants 27 of 30 and 20 of 20; lines 99.7%, branches 98.7%; with run test=count_delay 12 runs, 17 of 17 items, mutants 28 of 30 and 20 of 20 | `make function` on 88c9734 (run r08); CI rehearsal of cf3c2bc |
-| Equivalence, RTL match | proved | equiv 6 of 6, rtl 7 of 7 | run r16, sign-off |
+| Equivalence, RTL match | proved | equiv 6 of 6, rtl 7 of 7; run r17's routed database with 1,411 gate copies: equiv 6 of 6, rtl 7 of 7, structure and crossings pass | run r16, sign-off; run r17 routed |
 | Hand-off abstracts | within 20 ps of the block | passes: 10 Liberty views (ss aged and fresh, tt, ff fresh and aged, each with its early view), 1,484 arcs each, worst 2.3 ps; LEF pins and obstructions checked; fails on its damaged copy (run r12: 150.6 ps) | run r16, `make views`, scripts/check_abstract.py |
 
 ## RTL freeze
