@@ -229,9 +229,15 @@ follow the predictor's stage registers across the central region.
 What was not run
 ----------------
 
-The ECO was started on the routed database at the end of the session and
-its result is not part of this record, nor is a whole sign-off run, the
-views or the own checks other than those above. Stage
+The ECO ran on the routed database: its first session in 1 h 17 min
+(468 cells changed in the timing repairs, three antenna rounds with 7,337,
+2,144 and 952 diodes), and its second session balanced the tree once more
+on extracted arrivals (154 pad stages, late arrivals 4.448 to 5.069 ns
+before, 4.612 to 5.069 ns after), repaired 2,014 slew pins at its 35%
+margin and 250 hold endpoints to 0.10 ns (182 buffers), and had reached
+its antenna rounds after the split of one antenna net when this record was
+written, 1 h 35 min in. Its result is not part of this record, nor is a
+whole sign-off run, the views or the own checks other than those above. Stage
 times on this machine: floorplan 2 min, placement 42 min, tree 8 min,
 global route 18 min, detailed route 45 min (placement on 8 threads, the
 route on 10).

@@ -156,8 +156,8 @@ while the flow takes the design through detailed placement. The placed design
 is held to the floorplan and scan targets, its reset clear paths are timed
 (scripts/check_reset_paths.tcl), each of these checks is shown failing on its
 bad case, and `signoff run --early` runs on the placed database. CI runs at
-most 12 threads, and a run from a clean clone of commit 2dc575c (with run
-r16's pending list) took 13 min 21 s, with an empty HOME.
+most 12 threads, and a run from a clean clone of commit cf3c2bc took
+13 min 46 s, with an empty HOME.
 
 CI places the design in its own flow variant (build/flow/results/sky130hd/pqr/ci),
 whose global placement is not routability-driven and whose scan flops keep
@@ -166,17 +166,21 @@ placement (`make place`, which `make backend` starts from) keeps every quality
 setting.
 
 Other targets: `make place` (the flow to detailed placement in build/flow),
-`make function` (the function checks alone), `make backend` (clock tree,
-routing, the two-session ECO and the hand-off views in build/backend) and
-`make signoff`, which rebuilds every result from a clean checkout and runs
-the whole sign-off run and the project's own checks (reset and scan
-simulation, hold matrix, aged reports, clock report, reset paths, clock
-trunk report, each with its bad case). A stage runs again only when the
-content of its inputs changes. From an empty build folder `make signoff`
-takes about six and a half hours (run r15: 2 h 18 min to the routed
-database and 1 h 30 min for the ECO's first session; run r16: 1 h 35 min
-for its second session on twelve threads, 45 min for the views and the own
-checks, and 49 min for the whole sign-off run).
+`make function` (the function checks alone), `make layout` (clock tree,
+routing and the two-session ECO in build/backend), `make backend` (the
+layout and the hand-off views) and `make signoff`, which rebuilds every
+result from a clean checkout and runs the whole sign-off run beside the
+views and the project's own checks (reset and scan simulation, hold
+matrix, aged reports, clock report, reset paths, trunk guides, the clock
+trunk report on the routed and the final database, each with its bad
+case). A stage runs again only when the content of its inputs changes.
+Run r17's stages took 2 min for the floorplan, 42 min for placement,
+8 min for the tree, 18 min for the global route, 45 min for the detailed
+route and 1 h 17 min for the ECO's first session; its second session
+had run for over 1 h 35 min, in its last antenna rounds, when run r17's
+record was written. A
+database before the ECO can be judged with
+`signoff run signoff/pqr.toml -D stage=base/5_route --only ...`.
 
 ## Tools
 
