@@ -226,18 +226,57 @@ The same database by clock cell (PQR_BOX_MODE=clock): gate copies red,
 tree buffers blue, leaf buffers green, pad stages yellow. The gate copies
 follow the predictor's stage registers across the central region.
 
-What was not run
-----------------
+ECO
+---
 
 The ECO ran on the routed database: its first session in 1 h 17 min
 (468 cells changed in the timing repairs, three antenna rounds with 7,337,
-2,144 and 952 diodes), and its second session balanced the tree once more
-on extracted arrivals (154 pad stages, late arrivals 4.448 to 5.069 ns
-before, 4.612 to 5.069 ns after), repaired 2,014 slew pins at its 35%
-margin and 250 hold endpoints to 0.10 ns (182 buffers), and had reached
-its antenna rounds after the split of one antenna net when this record was
-written, 1 h 35 min in. Its result is not part of this record, nor is a
-whole sign-off run, the views or the own checks other than those above. Stage
-times on this machine: floorplan 2 min, placement 42 min, tree 8 min,
+2,144 and 952 diodes), its second session in 1 h 40 min. The second
+session balanced the tree once more on extracted arrivals (154 pad stages,
+late arrivals 4.448 to 5.069 ns before, 4.612 to 5.069 ns after),
+repaired 2,014 slew pins at its 35% margin and 250 hold endpoints to
+0.10 ns (182 buffers), and split one antenna net. Sign-off on the ECO's
+database (``--only parasitics,slack,clocks,electrical,antenna -j 12``)::
+
+    PASS  antenna      1 of 1 items passed
+    PASS  parasitics   3 of 3 items passed
+    FAIL  electrical   17 of 20 items passed
+            fail pending/capacitance/*: nothing fails under the pending row pqr:electrical:capacitance/*: remove the row
+            fail slew/func/ss_100C_1v60: 149 pins over; worst ANTENNA_1814/DIODE 1.101 ns (at most 0.75)
+    PASS  slack        42 of 42 items passed
+    FAIL  clocks       22 of 23 items passed
+            fail pending/slew/*: nothing fails under the pending row pqr:clocks:slew/*: remove the row
+    pass slew/func/tt_025C_1v80 146.15 ps (at most 150), u_core/frames[9]$_DFFE_PN0P_/CLK; 0 of 6754 pins over
+    pass port_skew/func/ss_100C_1v60/clk 0.21764 ns (at most 0.5)
+    pass setup/func/ss_100C_1v60 0.4543 ns (at least 0), m_index_tready to u_core/u_index_fifo/pop_data[2]$_DFFE_PP_/D
+    pass hold/func/ff_n40C_1v95 0.1129 ns (at least 0), u_rate_estimate/r1_slot[23]$_DFF_P_/Q to u_rate_estimate/rate_write[12]$_SDFF_PP0_/SCD
+
+Clock pin slew at tt and SRAM read-data capacitance, two of run r16's
+open items, pass on the ECO's database, so both pending rows go. Slew at
+ss is left on 149 pins (run r16: 178), the worst on placement buffers
+whose nets the antenna rounds gave diodes after the last slew repair.
+The clock trunk report on it: 3,256 deviations on 627 trunk nets (met1
+1,335, met2 1,921; run r16: 3,853 on 1,359).
+
+================================  ========================  ========================
+ECO database                      Run r16                   Run r17
+================================  ========================  ========================
+setup at ss aged (sign-off)       +0.336 ns                 +0.454 ns
+hold (sign-off)                   +0.094 ns                 +0.113 ns
+clock pin slew at tt              286 ps, 19 pins over      146.2 ps, none over
+port skew, clk at ss              0.259 ns                  0.218 ns
+read-data pins over capacitance   9                         none
+data slew pins over at ss         178 (1.01 ns)             149 (1.10 ns)
+trunk nets, deviations            1,359, 3,853              627, 3,256
+================================  ========================  ========================
+
+What was not run
+----------------
+
+No whole sign-off run, no views and no own-check set other than the clock
+trunk report (and the clock report below) have run on the ECO's database;
+DRC, LVS, grid, IR, power and equivalence on it were not run.
+
+Stage times on this machine: floorplan 2 min, placement 42 min, tree 8 min,
 global route 18 min, detailed route 45 min (placement on 8 threads, the
 route on 10).

@@ -11,9 +11,9 @@ flat level, `pqr`, on sky130hd with seven sky130_sram_2kbyte_1rw1r_32x512_8
 SRAMs, and it is closed against an aged grade set (8% late derate on cells at
 the slow corner on top of 5% OCV).
 
-![Routed layout, run r16](doc/images/pqr_routed.png)
+![Routed layout, run r17](doc/images/pqr_routed.png)
 
-Routed layout of run r16 (2.92 x 1.96 mm): PREV, WEIGHT0 and WEIGHT1 west,
+Routed layout of run r17 (2.92 x 1.96 mm): PREV, WEIGHT0 and WEIGHT1 west,
 LEFT, WEIGHT2 and WEIGHT3 east, RATE south, the logic in the central region
 and the bypass bus crossing the corridor between the SRAM columns. The placed
 floorplan by unit is in doc/images/pqr_placed.png.
@@ -21,16 +21,16 @@ floorplan by unit is in doc/images/pqr_placed.png.
 **The block is not signed off.** The last whole sign-off run is run r16's
 (runs/r16_eco_second_session.rst): SIGNOFF OPEN with 27 checks passing,
 and clocks (clock pin slew at tt) and electrical (slew and capacitance at
-ss) failing on items that signoff/pending lists (runs/signoff.csv). Run
+ss) failing on items that signoff/pending listed (runs/signoff.csv). Run
 r17 (runs/r17_gates_at_leaves.rst) rebuilt the frozen RTL with the clock
 gates copied to the leaves, an own clock tree of equal depth and a wider
-strip above the top SRAMs, and reached the detailed route. Sign-off's
-timing, clocks and electrical checks on that routed database, before the
-ECO, pass clock pin slew (148 ps at tt, none of 6,754 pins over), port
-skew and every setup and hold item, and find no SRAM read-data pin over
-its capacitance. The ECO and the whole sign-off run on run r17 have not
-been run to their end. Of the project's own checks, the clock trunk
-report still fails.
+strip above the top SRAMs, through both ECO sessions. Sign-off's timing,
+clocks, electrical and antenna checks on its ECO database pass clock pin
+slew (146.2 ps at tt, none of 6,754 pins over), SRAM read-data
+capacitance, antennas and every setup and hold item (+0.454 / +0.113 ns),
+so those two pending rows are gone; slew at ss stays open on 149 pins.
+No whole sign-off run has been made on run r17. Of the project's own
+checks, the clock trunk report still fails (3,256 deviations).
 
 ## Targets and results
 
@@ -44,21 +44,21 @@ list as committed with runs/r16_eco_second_session.rst).
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | 1 sample per cycle, any P | 1000 samples per 1000 cycles | bench run test=workload, `make function` on 88c9734 |
-| Core clock, setup at ss 1.60 V 100 C, aged | 80 MHz (12.5 ns), 375 ps setup uncertainty | every setup item passes in both modes at every corner, worst +0.336 ns (run r15: +0.290 ns) | run r16, sign-off (slack) |
-| Hold at ss and ff, fresh and aged, 50 ps uncertainty | >= 0 | every hold item passes, worst +0.094 ns; hold matrix ss +0.464 / +0.185, ff +0.094 / +0.000 ns (fresh / aged; ff aged met with no margin left, at u_core/u_beat_fifo/ring[11]), 0 failing | run r16, sign-off and scripts/hold_matrix.tcl |
+| Core clock, setup at ss 1.60 V 100 C, aged | 80 MHz (12.5 ns), 375 ps setup uncertainty | every setup item passes in both modes at every corner, worst +0.336 ns (run r15: +0.290 ns); run r17's ECO database: +0.454 ns | run r16, sign-off (slack); run r17, sign-off --only slack |
+| Hold at ss and ff, fresh and aged, 50 ps uncertainty | >= 0 | every hold item passes, worst +0.094 ns; hold matrix ss +0.464 / +0.185, ff +0.094 / +0.000 ns (fresh / aged; ff aged met with no margin left, at u_core/u_beat_fifo/ring[11]), 0 failing; run r17's ECO database: +0.113 ns (hold matrix not run) | run r16, sign-off and scripts/hold_matrix.tcl; run r17, sign-off --only slack |
 | Clean aged setup and hold reports | every corner, mode and age clean | all twelve reports clean: setup at ss func +1.138 fresh, +0.336 aged; hold at ss +0.464 / +0.185 and ff +0.094 / +0.000 ns (summary in runs/r16_eco_second_session.rst) | run r16, scripts/aged_reports.tcl |
 | AXI4-Lite clock, bypass clock | 40 MHz synchronous to clk; 62.5 MHz asynchronous | lite_clk timed as synchronous, bypass_clk joins neither (crossings check passes) | run r16, sign-off |
 | Modes, scan and clock gating | func and shift at 20 MHz; full scan; clock gating | both modes timed; 10 chains flushed on the final netlist; 77 clock gates | run r16, tests/scan |
 | Port budgets | samples 5.0, previous line 6.8, count 5.6, indices 5.0, reconstructed 6.8, AXI4-Lite 12.5, bypass 7.2 ns | constrained as specified in constraints/func.sdc (sdc and constrained checks pass); port skew on clk passes, 0.259 ns against 0.5 ns at ss (run r15: 0.504 ns) | run r16, sign-off |
-| Maximum transition | 0.75 ns data, 0.40 ns clock | fails at ss: 178 pins over their slew limit (worst 1.01 ns, on about 15 bypass-output and SRAM address nets with their antenna diodes; none at tt or ff) and 9 SRAM read-data pins over capacitance (worst LEFT dout1[13] 94.8 fF against 27.56 fF); run r15: 405 slew pins (3.72 ns) and 21 capacitance pins; run r17's routed database before the ECO has no SRAM read-data pin over its capacitance (only the bypass_clk port, 278.7 fF, ahead of the ECO's input buffers) and 347 slew pins at ss ahead of the ECO's repairs | run r16, sign-off (electrical); run r17 routed, sign-off --only electrical |
-| Clock trunks on met3/met4 at twice minimum width | every clock net above the leaf buffers; a report that fails on any deviation | fails: 3,853 deviations on 1,359 trunk nets, all of them met1 (1,681) or met2 (2,172) wire away from the pins; every trunk net carries the rule (run r15: 3,760); it also fails on its bad case, as it must; run r17 routed: 2,518 deviations on 417 of 469 trunk nets (met1 910, met2 1,608), all inside the pin gcells, since every met1 and met2 guide of a trunk net is pin access (scripts/trunk_guides.py) | run r16, scripts/clock_trunks.py; run r17 routed |
+| Maximum transition | 0.75 ns data, 0.40 ns clock | fails at ss: 178 pins over their slew limit (worst 1.01 ns, on about 15 bypass-output and SRAM address nets with their antenna diodes; none at tt or ff) and 9 SRAM read-data pins over capacitance (worst LEFT dout1[13] 94.8 fF against 27.56 fF); run r15: 405 slew pins (3.72 ns) and 21 capacitance pins; run r17's routed database before the ECO has no SRAM read-data pin over its capacitance (only the bypass_clk port, 278.7 fF, ahead of the ECO's input buffers) and 347 slew pins at ss ahead of the ECO's repairs; run r17's ECO database: capacitance passes, 149 slew pins at ss (worst 1.10 ns), none at tt or ff | run r16, sign-off (electrical); run r17 routed, sign-off --only electrical; run r17 ECO, sign-off --only electrical |
+| Clock trunks on met3/met4 at twice minimum width | every clock net above the leaf buffers; a report that fails on any deviation | fails: 3,853 deviations on 1,359 trunk nets, all of them met1 (1,681) or met2 (2,172) wire away from the pins; every trunk net carries the rule (run r15: 3,760); it also fails on its bad case, as it must; run r17 routed: 2,518 deviations on 417 of 469 trunk nets (met1 910, met2 1,608), all inside the pin gcells, since every met1 and met2 guide of a trunk net is pin access (scripts/trunk_guides.py); run r17's ECO database: 3,256 deviations on 627 trunk nets (met1 1,335, met2 1,921) | run r16, scripts/clock_trunks.py; run r17 routed; run r17 ECO |
 | Outline | 3:2 at 45% starting utilization, fixed at RTL freeze | 2,916.4 x 1,958.4 um = 5,711,478 um2; die_area goal passes | run r16, sign-off |
 | Pin edges | samples, previous line, AXI4-Lite north; coder, count, reconstructed south; bypass in west, out east | held by the floorplan check to flow/pin_table.txt | CI, placed checks |
 | Layers | signals met1 to met4, power met4 and met5 | signals on met1 to met4, power on met4 and met5; the routing check passes | run r16, sign-off (routing) |
 | Static IR drop | 3% per rail, 6 mW per SRAM | 0.43% on VDD (7.76 mV) and 0.42% on VSS at 160.2 mW (tt, workload activity; SRAMs at 6 mW each) | run r16, sign-off (ir) |
 | Cells | about 36,000 (locked planned size 72,000) | 39,091 by stock mapping (r01); 82,404 cells in the flow's netlist | runs r01, r08 |
 | Clock skew (clk), plan | 0.5 ns at ss | passes: 0.444 ns at ss (6.947 to 7.391 ns), 0.178 ns at ff; run r15 0.827 ns, run r12 1.410 ns; run r17: 0.437 ns after the tree, 0.555 ns on the routed database ahead of the ECO's balance (fails) | run r16, scripts/clock_report.tcl; run r17 |
-| Clock pin slew, sign-off | 150 ps at tt | fails: 286 ps on 19 of 6,754 clock pins (run r12: 205 ps on 4); run r17 routed, before the ECO: passes, 147.6 ps, none of 6,754 pins over | run r16, sign-off (clocks); run r17 routed, sign-off --only clocks |
+| Clock pin slew, sign-off | 150 ps at tt | fails: 286 ps on 19 of 6,754 clock pins (run r12: 205 ps on 4); run r17 routed, before the ECO: passes, 147.6 ps, none of 6,754 pins over; run r17's ECO database: passes, 146.2 ps, none of 6,754 pins over | run r16, sign-off (clocks); run r17 routed, sign-off --only clocks; run r17 ECO |
 | Reset | no control output unknown after reset; clear paths timed | reset simulation on the final netlist passes (17,250 samples); clear paths pass at ss aged and ff fresh and aged: worst setup +0.065 ns (u_rst_lite to the clk registers; run r15: -0.042 ns), removal +0.111 ns at ff aged | run r16, tests/reset, scripts/check_reset_paths.tcl |
 | Routing, antennas, DRC, LVS | clean | routing 6 of 6, antennas (0 nets; run r15: 2), LVS 10 of 10 and DRC 3 of 3 pass | run r16, sign-off |
 | Testbench, mutants, coverage | every run; 85% of 30 and 70% of 20 mutants; 90% lines and branches | 11 of 11 runs, 16 of 16 items; mutants 27 of 30 and 20 of 20; lines 99.7%, branches 98.7%; with run test=count_delay 12 runs, 17 of 17 items, mutants 28 of 30 and 20 of 20 | `make function` on 88c9734 (run r08); CI rehearsal of cf3c2bc |
@@ -99,20 +99,23 @@ figure in signoff/pending:
 
 - Clock pin slew at tt: 286 ps against 150 ps on 19 of 6,754 pins in run
   r16, where a gated subtree's leaf buffer stood 1 mm from its register.
-  Run r17 copies each clock gate to the clusters of its registers, and on
-  its routed database sign-off's clocks check passes this item (147.6 ps,
-  none over) before the ECO. Whether the ECO keeps it is not yet known.
+  Run r17 copies each clock gate to the clusters of its registers, and
+  sign-off's clocks check passes this item on its routed database
+  (147.6 ps) and on its ECO database (146.2 ps, none over), so the row is
+  gone from signoff/pending; a whole run has still to confirm it.
 - Electrical at ss: run r16 had 178 slew pins over 0.75 ns (worst 1.01 ns)
   on bypass-output nets through the corridor between the east SRAMs and on
   LEFT's addr1[0] and [1], and nine SRAM read-data pins over their
   27.56 fF, whose loads stood in the 40 um strip above PREV and LEFT. Run
-  r17 widens that strip to 100 um, and its routed database has no
-  read-data pin over capacitance; the ECO's second session now repairs
-  slew with a 35% margin for the routed detours. Neither has been judged
-  on an ECO database yet.
+  r17 widens that strip to 100 um, and neither its routed nor its ECO
+  database has a read-data pin over capacitance (the row is gone). The
+  ECO's second session repairs slew to a 35% margin, and 149 pins stay
+  over at ss on run r17's ECO database (worst 1.10 ns, placement buffers
+  whose nets took antenna diodes after the repair).
 - Hold at ff aged was met with no margin in run r16 (0.000 ns at
-  u_core/u_beat_fifo/ring[11]); the ECO now repairs hold to 0.10 ns, not
-  yet run.
+  u_core/u_beat_fifo/ring[11]); the ECO now repairs hold to 0.10 ns, and
+  sign-off's hold on run r17's ECO database is +0.113 ns. The hold matrix
+  has not run on it.
 - Clock trunk report: run r16 had 3,853 deviations, met1 or met2 wire of
   trunk nets away from their pins, on 1,359 trunk nets, most of them short
   links between pad stages. Four attempts are recorded: the rule alone
@@ -122,9 +125,10 @@ figure in signoff/pending:
   router violations), and run r17's tree with the gates at the leaves,
   469 trunk nets whose global-route guides are met3 and met4 away from
   every pin. Run r17's routed database still has 2,518 deviations on 417
-  of them: met1 and met2 pieces that the detailed router lays beside the
-  pins (median 2.8 um, nine in ten under 8.7 um, the longest 26.8 um),
-  where the report allows wire within 1.5 um of a pin.
+  of them, and its ECO database 3,256 on 627 trunk nets: met1 and met2
+  pieces that the detailed router lays beside the pins (median 2.8 um at
+  routing, nine in ten under 8.7 um, the longest 26.8 um), where the
+  report allows wire within 1.5 um of a pin.
 - The plan's clock skew at ss: 0.555 ns on run r17's routed database
   against 0.5 ns, before the ECO's balance on extracted arrivals (0.437 ns
   after the tree on estimates).
