@@ -270,11 +270,15 @@ data slew pins over at ss         178 (1.01 ns)             149 (1.10 ns)
 trunk nets, deviations            1,359, 3,853              627, 3,256
 ================================  ========================  ========================
 
+``scripts/clock_report.tcl`` on the ECO's database, with sign-off's
+extracted parasitics: clk 4.238 to 4.671 ns at ss (mean 4.456), skew
+0.433 ns; 1.485 to 1.648 ns at ff, skew 0.163 ns; clock_report: PASS.
+
 What was not run
 ----------------
 
-No whole sign-off run, no views and no own-check set other than the clock
-trunk report (and the clock report below) have run on the ECO's database;
+No whole sign-off run, no views and no own checks other than the clock
+trunk report and the clock report have run on the ECO's database;
 DRC, LVS, grid, IR, power and equivalence on it were not run.
 
 Stage times on this machine: floorplan 2 min, placement 42 min, tree 8 min,

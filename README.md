@@ -57,7 +57,7 @@ list as committed with runs/r16_eco_second_session.rst).
 | Layers | signals met1 to met4, power met4 and met5 | signals on met1 to met4, power on met4 and met5; the routing check passes | run r16, sign-off (routing) |
 | Static IR drop | 3% per rail, 6 mW per SRAM | 0.43% on VDD (7.76 mV) and 0.42% on VSS at 160.2 mW (tt, workload activity; SRAMs at 6 mW each) | run r16, sign-off (ir) |
 | Cells | about 36,000 (locked planned size 72,000) | 39,091 by stock mapping (r01); 82,404 cells in the flow's netlist | runs r01, r08 |
-| Clock skew (clk), plan | 0.5 ns at ss | passes: 0.444 ns at ss (6.947 to 7.391 ns), 0.178 ns at ff; run r15 0.827 ns, run r12 1.410 ns; run r17: 0.437 ns after the tree, 0.555 ns on the routed database ahead of the ECO's balance (fails) | run r16, scripts/clock_report.tcl; run r17 |
+| Clock skew (clk), plan | 0.5 ns at ss | passes: 0.444 ns at ss (6.947 to 7.391 ns), 0.178 ns at ff; run r15 0.827 ns, run r12 1.410 ns; run r17: 0.437 ns after the tree, 0.555 ns on the routed database ahead of the ECO's balance (fails); run r17's ECO database: passes, 0.433 ns at ss (4.238 to 4.671 ns, mean 4.456), 0.163 ns at ff (mean 1.573) | run r16, scripts/clock_report.tcl; run r17; run r17 ECO, scripts/clock_report.tcl on sign-off's parasitics |
 | Clock pin slew, sign-off | 150 ps at tt | fails: 286 ps on 19 of 6,754 clock pins (run r12: 205 ps on 4); run r17 routed, before the ECO: passes, 147.6 ps, none of 6,754 pins over; run r17's ECO database: passes, 146.2 ps, none of 6,754 pins over | run r16, sign-off (clocks); run r17 routed, sign-off --only clocks; run r17 ECO |
 | Reset | no control output unknown after reset; clear paths timed | reset simulation on the final netlist passes (17,250 samples); clear paths pass at ss aged and ff fresh and aged: worst setup +0.065 ns (u_rst_lite to the clk registers; run r15: -0.042 ns), removal +0.111 ns at ff aged | run r16, tests/reset, scripts/check_reset_paths.tcl |
 | Routing, antennas, DRC, LVS | clean | routing 6 of 6, antennas (0 nets; run r15: 2), LVS 10 of 10 and DRC 3 of 3 pass | run r16, sign-off |
@@ -129,9 +129,6 @@ figure in signoff/pending:
   pieces that the detailed router lays beside the pins (median 2.8 um at
   routing, nine in ten under 8.7 um, the longest 26.8 um), where the
   report allows wire within 1.5 um of a pin.
-- The plan's clock skew at ss: 0.555 ns on run r17's routed database
-  against 0.5 ns, before the ECO's balance on extracted arrivals (0.437 ns
-  after the tree on estimates).
 - The locked planned size (`cells = 72,000`) is twice the requirements'
   figure of about 36,000. It matches the flow's way of counting, which maps
   each full adder into several gates.
