@@ -81,8 +81,11 @@ backend: layout
 signoff: layout
 	$(MAKE) --no-print-directory -k -j 2 signoff-run views-checks
 
+# A run of make signoff renews the sign-off record (runs/signoff.csv), which
+# the record check compares with; SIGNOFF_FLAGS= leaves it as it is.
+SIGNOFF_FLAGS ?= --record
 signoff-run:
-	$(SIGNOFF) -j $(NUM_CORES)
+	$(SIGNOFF) $(SIGNOFF_FLAGS) -j $(NUM_CORES)
 
 views-checks:
 	$(BACKEND_MAKE) views
