@@ -252,15 +252,81 @@ proc balance_tree {ports} {
     }
     list $roots $children $sinks
 }
+
+# Clock slew guard on extracted parasitics
+# The tree's swaps to slower cells were judged on placement estimates. On
+# run r18's routed database one clkdlybuf4s15_2 leaf cell (clock_leaf_clk_110,
+# 28 fF) drove its six registers at 0.237 ns at ss and 155.6 ps at tt,
+# over sign-off's 150 ps for register clock pins at tt. The same database
+# gives at least 1.588 times the tt slew at ss on every register clock pin
+# over 120 ps at tt, so the tree's own limit of PQR_CLOCK_SLEW (0.23 ns at
+# ss) keeps a pin within 145 ps at tt. Every cell of the swap list that
+# drives a register's clock pin, whoever placed or swapped it, whose output
+# is over that limit on the extracted
+# parasitics steps to the next faster cell of drive 2 or more (a clkbuf_4
+# steps to a clkbuf_8), until none is over; the pad stages that follow in
+# eco_balance take up the arrival that a step gives back. With check set,
+# nothing is swapped and the count of cells over the limit is returned.
+proc clock_slew_guard {limit {check 0}} {
+    set delays {}
+    foreach {cell delay} $::env(PQR_CLOCK_SWAP_CELLS) { dict set delays $cell $delay }
+    set faster [dict create sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8]
+    dict for {cell delay} $delays {
+        set best ""
+        dict for {other other_delay} $delays {
+            if {$other_delay >= $delay || [string match *_1 $other]} continue
+            if {$best eq "" || $other_delay > [dict get $delays $best]} { set best $other }
+        }
+        if {$best ne ""} { dict set faster $cell $best }
+    }
+    set total 0
+    foreach pass {1 2 3 4} {
+        set count 0
+        foreach inst [$::block getInsts] {
+            set master [[$inst getMaster] getName]
+            if {![dict exists $faster $master]} continue
+            set output [$inst findITerm X]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            if {[[$output getNet] getSigType] ne "CLOCK"} continue
+            # Only a cell that drives a register's clock pin is judged here;
+            # clock gates' and repeaters' inputs keep the tree's limits.
+            set register 0
+            foreach load [[$output getNet] getITerms] {
+                if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"
+                    && ![string match *dlclkp* [[[$load getInst] getMaster] getName]]} {
+                    set register 1
+                    break
+                }
+            }
+            if {!$register} continue
+            # The database's name keeps its escapes for the pin search;
+            # replace_cell takes the plain name, as in balance_swap.
+            set slew [get_property [get_pins [$inst getName]/X] slew_max]
+            if {$slew <= $limit} continue
+            incr count
+            if {$check} continue
+            set name [string map {\\ {}} [$inst getName]]
+            replace_cell $name [dict get $faster $master]
+            puts [format "eco: clock slew guard: %s %.3f ns at ss, %s to %s" $name $slew $master \
+                [dict get $faster $master]]
+        }
+        incr total $count
+        if {$check || !$count} break
+    }
+    return $total
+}
+
 proc eco_balance {first_pad} {
     set lift 0.30
     set ports {clk lite_clk}
     balance_swap $ports [expr {$lift - 0.05}] $::env(PQR_CLOCK_SWAP_CELLS) $::env(PQR_CLOCK_SWAP_LOAD) \
         $::env(PQR_CLOCK_SLEW)
+    set guarded [clock_slew_guard $::env(PQR_CLOCK_SLEW)]
+    puts "eco: clock slew guard: $guarded steps to faster cells"
 
     # After replace_cell, insert_buffer stops with EST-0104 (inconsistent
     # parasitics state) until the parasitics are read afresh.
-    if {[dict size $::balance_swaps]} {
+    if {[dict size $::balance_swaps] || $guarded} {
         estimate_parasitics -placement
         read_parasitics $::env(PQR_ECO_SPEF)
     }

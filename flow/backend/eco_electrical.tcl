@@ -2,7 +2,8 @@
 # Each round reads the last pass's result with its own extraction, so every
 # diode and reroute of that pass is in the parasitics. A round that finds
 # nothing to repair (no pin over its slew or capacitance limit at either
-# corner, no setup or hold miss, no antenna and no read-data detour) fills
+# corner, no setup or hold miss, no antenna, no read-data detour and no
+# clock cell over the clock slew guard's limit) fills
 # the rows and writes the final database. The clock spread is printed but
 # not judged here, since the first session balances on the routed tree and
 # the clock report judges skew. Any
@@ -101,9 +102,10 @@ set hold [sta::worst_slack_cmd min]
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_round_${round}_antennas.log]
 lassign [balance_latest {clk lite_clk}] earliest latest
 set spread [expr {$latest - $earliest}]
-puts [format "eco: round %d finds %d slew or capacitance pins, setup %.3f ns, hold %.3f ns, %d antenna nets, %d read-data detours, clock spread %.3f ns" \
-    $round $misses $setup $hold $antennas [llength $detours] $spread]
-if {$misses == 0 && $setup >= 0 && $hold >= 0 && $antennas == 0 && ![llength $detours]} {
+set clock_slews [clock_slew_guard $::env(PQR_CLOCK_SLEW) 1]
+puts [format "eco: round %d finds %d slew or capacitance pins, setup %.3f ns, hold %.3f ns, %d antenna nets, %d read-data detours, %d clock cells over %.2f ns, clock spread %.3f ns" \
+    $round $misses $setup $hold $antennas [llength $detours] $clock_slews $::env(PQR_CLOCK_SLEW) $spread]
+if {$misses == 0 && $setup >= 0 && $hold >= 0 && $antennas == 0 && ![llength $detours] && !$clock_slews} {
     puts "eco: round $round has nothing to repair"
     finish
     exit
