@@ -630,6 +630,14 @@ Balance
     bypass_clk keeps the tree builder's tree. The ECO balances once more
     on the routed tree's extracted arrivals, with the same swaps first and
     pad stages only where a branch is still more than 0.30 ns early.
+    Before the pad stages, every cell of the swap list (clkbuf_4 and the
+    clkdlybuf4s cells) that drives register clock pins and is over 0.23 ns
+    at ss on the extracted wires steps to the next faster cell, so that a
+    swap judged on placement estimates cannot carry a leaf over sign-off's
+    150 ps at tt: on run r18's routed database every register clock pin
+    over 120 ps at tt had at least 1.588 times its tt slew at ss, which
+    puts 0.23 ns at ss at 145 ps at tt, and one clkdlybuf4s15_2 leaf drove
+    six registers at 155.6 ps.
 
 The insertion delay follows from the stages. From the pin to a register
 there are eight: the root, five levels (two of them with branch drivers),

@@ -196,10 +196,55 @@ without its input buffers; the ECO now counts no diode as a load there
 stopped with DPL-0033 (the legalizer's padding check failed on
 u_predictor/g_product[1].u_rows/_2298__559 and _2330__578), reported
 against eco.tcl after its last line, so the repair rounds never started.
-The cause was not looked into before this record was written, and no
-figure after the first session is given, and the repair
-rounds, the final database, the whole sign-off run, the views and the own
-checks have not run on run r18.
+
+Cause of the DPL-0033 stop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+eco.tcl was edited (three lines added for the diode change above) while
+the session ran. OpenROAD reads the script that it is given command by
+command from the file, not whole: a three-line script that sleeps while
+a line is put in ahead of its last command then runs a command cut from
+the shifted text. After writing eco_pass1.odb the session read on from
+its old offset in the longer file, ran the stubborn-hold step and the
+legalization again, and the legalizer's check with the tie cells'
+padding failed on two tie cells that the first session's antenna rounds
+had left with a diode at their side (ANTENNA_1890 and ANTENNA_1735, both
+abutting). eco_pass1.odb, written before that, is the first session's
+whole result: checked afresh it passes the plain placement check and
+fails only the padded one on those two cells. Since then, trials run
+from a separate work tree of a commit, never from files being edited.
+
+Repair rounds on eco_pass1.odb
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rounds (make do-eco-electrical, 6 threads, commit 55d7496) were
+started on eco_pass1.odb. The extraction warned that it could not order
+bypass_clk (RCX-0114: the net does not start from a terminal), wrote an
+empty connection section for it, and the round stopped reading that SPEF
+(STA-1670, syntax error). In run r18's routed database bypass_clk ran
+from the west edge to its root buffer at x = 1,453 um, 1.45 mm of wire
+that the first session, with the old diode count, left unbuffered; after
+the session's routes its wire had a second path starting at x = 34.5 um.
+A first session with the diode change buffers the port at the pin, so
+that net is short and rerouted whole; the first session is being run
+again on run r18's routed database to show it (run r18e below, when it
+ends). No figure after the first session is given here.
+
+Clock pin slew at tt
+~~~~~~~~~~~~~~~~~~~~
+
+Six register clock pins at 155.6 ps at tt on the routed database are the
+six registers of clock_leaf_clk_110, a clkdlybuf4s15_2 that the tree's
+balance swapped in on placement estimates (28 fF routed). Extracted, the
+ss slew at every register clock pin over 120 ps at tt is at least 1.588
+times the tt slew, so the tree's 0.23 ns limit at ss holds a pin within
+145 ps at tt; 17 register pins were over 0.23 ns at ss on the routed
+wires. The ECO now steps every cell of the swap list that drives register
+clock pins and is over 0.23 ns at ss on extracted parasitics to the next
+faster cell (commit 1ec4a72, clock slew guard). On run r18's routed
+database it stepped four cells (clock_leaf_clk_110, _119 and
+clock_leaf_lite_clk_123 twice) and left none over; clock_leaf_clk_110's
+output went from 0.249 to 0.153 ns at ss.
 
 Stage times
 -----------
