@@ -226,9 +226,16 @@ from the west edge to its root buffer at x = 1,453 um, 1.45 mm of wire
 that the first session, with the old diode count, left unbuffered; after
 the session's routes its wire had a second path starting at x = 34.5 um.
 A first session with the diode change buffers the port at the pin, so
-that net is short and rerouted whole; the first session is being run
-again on run r18's routed database to show it (run r18e below, when it
-ends). No figure after the first session is given here.
+that net is short and rerouted whole. The first session was run again
+at commit 1ec4a72 on run r18's routed database (run r18e, 6 threads). Its
+log, read 24 min in, showed bypass_clk taking four input buffers over
+1,548 um, the clock slew guard stepping three cells, the balance making
+95 swaps and 252 pad stages, 253 trunk nets adopted as routed, one
+stubborn hold cell, and the timing repair changing 504 cells with 745
+nets to reroute. The machine was then replaced and run r18e, its log and
+run r18's databases were lost before the session ended, so no figure
+after that point exists for run r18. The clean-checkout run r19 is the
+first to take the first session and the repair rounds to their end.
 
 Clock pin slew at tt
 ~~~~~~~~~~~~~~~~~~~~
