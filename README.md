@@ -106,7 +106,9 @@ each with its figure in signoff/pending:
   r17's ECO put in 11,998; its ECO's first antenna rounds added 262 and
   15 (run r17: 7,337, 2,144 and 952), and the stage then stopped with
   DPL-0033 (padding check on two predictor cells) before its repair
-  rounds, cause not yet found.
+  rounds: eco.tcl had been edited while the session read it (run r18's
+  record). In run r19 the first session's result has no pin over at
+  any corner by sign-off's electrical item.
 - Clock trunk report: 3,256 deviations on run r17's ECO database and
   2,518 on its routed database, met1 and met2 pieces of the router's pin
   access beside the pins (median 2.8 um) where the report allows 1.5 um.
@@ -129,8 +131,15 @@ each with its figure in signoff/pending:
   the next line's start, and killed the guard's other mutant). The lost
   reset of shadow_ny cannot show, since the core is closed after every
   reset until an apply loads the shadow.
-- No release has been made: no clean-checkout `make signoff` of the
-  current back end has run to its end, and the block is not signed off.
+- No release has been made. The clean-checkout `make signoff` of
+  e006c2e (run r19, runs/r19_clean_checkout.rst) rebuilt the routed
+  database in 2 h 36 min and ended the ECO's first session in 41 min,
+  whose result sign-off finds clean on slack (42 of 42, setup +0.095 ns,
+  hold +0.086 ns) and electrical (no pin over slew or capacitance at any
+  corner); it then stopped in the first repair round with DRT-0206 on a
+  trunk net, after that round read -1.26 ns and 95 slew pins from its own
+  extraction of the same database (cause not yet found), so no final
+  database, views or whole sign-off run came from it.
 - The level is flat, so there is no flat-timing script across levels.
 
 ## Building and testing
@@ -172,7 +181,9 @@ route, with the long-net split and the antenna repair, about an hour
 judged with `signoff run signoff/pqr.toml -D stage=base/5_route --only ...`,
 and a back end in another work folder with `-D work=FOLDER`. CI from a
 clean clone of 00b0860 with an empty HOME took 18 min 31 s beside a
-detailed route.
+detailed route; CI from a clean clone of b27307f with an empty HOME and
+PATH holding only the system's directories (pytest then comes from
+Debian's packages) took 15 min 12 s beside run r19's placement.
 
 ## Tools
 
