@@ -3,17 +3,23 @@
 # diode and reroute of that pass is in the parasitics. A round that finds
 # nothing to repair (no pin over its slew or capacitance limit at either
 # corner, no setup or hold miss, no antenna, no read-data detour and no
-# clock cell over the clock slew guard's limit) fills
-# the rows and writes the final database. The clock spread is printed but
-# not judged here, since the first session balances on the routed tree and
-# the clock report judges skew. Any
-# other round repairs, reroutes and repairs antennas as the first session
-# does, and its result is extracted and judged by the next round, so a net
-# that takes a diode is repaired again. The last round writes the final
+# clock cell over the clock slew guard's limit, each as sign-off judges
+# it) fills the rows and writes the final database. The clock spread is
+# printed but not judged here, since the first session balances on the
+# routed tree and the clock report judges skew. Any other round repairs
+# what it found, reroutes and repairs antennas as the first session does,
+# and its result is extracted and judged by the next round, so a net that
+# takes a diode is repaired again. The last round writes the final
 # database whatever is left, for sign-off to judge.
 source $::env(PQR_ROOT)/flow/backend/eco_common.tcl
-# Clear arcs in the search for every repair of this session, as in the flow
-set ::sta_preset_clear_arcs_enabled 1
+# The round judges and repairs without the clear arcs, as sign-off times
+# the block (its sessions leave sta_preset_clear_arcs_enabled at OpenSTA's
+# default, off); the paths that they add run from a reset's assertion
+# through a register's clear pin, and the reset-path check judges the clear
+# pins' recovery and removal. Run r19's round had them on, read -1.26 ns
+# where sign-off read +0.095 ns on the same database, and its repairs
+# changed 1,557 cells.
+set ::sta_preset_clear_arcs_enabled 0
 
 trunk_rules 0
 # Nets that the repairs make or change need a wire estimate; the extracted
@@ -94,11 +100,57 @@ foreach inst [$block getInsts] {
 }
 
 # What is left
+# Pins over their slew or capacitance limit, from the violator report.
+# The run-time SRAM Liberty holds the macros' address and write-mask pins to
+# 0.10 ns (the macro's own 0.04 ns is out of any cell's reach), which the
+# flow's repairs aim at; sign-off holds those pins to the SDC's 0.75 ns
+# (listed as macro pins in the sign-off configuration). Such a pin between
+# the two is counted apart and decides nothing. Returns the two counts.
+# The SDC's limit is that of constraints/grade_set.tcl.
+set sdc_max_transition 0.75
+proc count_violators {file} {
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set channel [open $file]
+    set section ""
+    set misses 0
+    set sram_pins 0
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^max (slew|capacitance)} $line -> section]} continue
+        if {![regexp {\(VIOLATED\)} $line]} continue
+        if {![regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\(VIOLATED\)} $line -> pin limit value slack]} {
+            close $channel
+            error "eco: unread line in $file: $line"
+        }
+        if {$section eq "slew" && [regexp {/u_macro/(addr0|addr1|wmask0)\[\d+\]$} $pin]
+            && $value <= $::sdc_max_transition} {
+            incr sram_pins
+        } else {
+            incr misses
+        }
+    }
+    close $channel
+    if {$section eq ""} { error "eco: $file has no slew or capacitance section" }
+    return [list $misses $sram_pins]
+}
+# The worst paths with the clear arcs on, as the flow's own repairs see
+# them, go to a report of their own for the record; they decide nothing.
+set ::sta_preset_clear_arcs_enabled 1
+set clear_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
+    > $::env(REPORTS_DIR)/eco_round_${round}_clear_arc_paths.rpt
+set ::sta_preset_clear_arcs_enabled 0
+puts [format "eco: round %d with the clear arcs on: setup %.3f ns (not judged)" $round $clear_setup]
+
+# sta::worst_slack_cmd gives seconds; run r19's round printed them as ns.
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
+    > $::env(REPORTS_DIR)/eco_round_${round}_paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} \
+    >> $::env(REPORTS_DIR)/eco_round_${round}_paths.rpt
 set left $::env(REPORTS_DIR)/eco_round_${round}_left.rpt
-report_check_types -max_slew -max_capacitance -violators > $left
-set misses [llength [regexp -all -inline {\(VIOLATED\)} [read [set channel [open $left]]][close $channel]]]
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
+lassign [count_violators $left] misses sram_pins
+puts "eco: round $round finds $sram_pins SRAM address or mask pins over 0.10 ns and within 0.75 ns (not judged)"
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_round_${round}_antennas.log]
 lassign [balance_latest {clk lite_clk}] earliest latest
 set spread [expr {$latest - $earliest}]
@@ -111,9 +163,15 @@ if {$misses == 0 && $setup >= 0 && $hold >= 0 && $antennas == 0 && ![llength $de
     exit
 }
 
-# Clock balance on extracted arrivals
+# Each repair below runs only for what the round found, so that a round
+# changes no more than it must: run r19's round balanced the tree again and
+# repaired every kind, sent 4,148 nets to the router and stopped there with
+# DRT-0206 on a trunk net.
 global_route -start_incremental
-eco_balance [expr {$round * 100000}]
+# Clock balance on extracted arrivals, when the slew guard steps a cell
+if {$clock_slews} {
+    eco_balance [expr {$round * 100000}]
+}
 
 # Repairs
 # Setup is repaired to a margin: in run r12 the reroute and antenna rounds
@@ -131,13 +189,18 @@ eco_balance [expr {$round * 100000}]
 # to 10% in run r16, about a third over the 0.75 ns limit.
 set setup_margin 0.1
 set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 0.05}]
-repair_design -slew_margin 35 -cap_margin 10
-buffer_stuck_nets
-repair -setup -setup_margin $setup_margin -skip_buffer_removal
-repair -hold -hold_margin $hold_margin
-repair -setup -setup_margin $setup_margin -skip_buffer_removal
-repair_design -slew_margin 35 -cap_margin 10
-buffer_stuck_nets
+set timing [expr {$setup < 0 || $hold < 0}]
+if {$misses} {
+    repair_design -slew_margin 35 -cap_margin 10
+    buffer_stuck_nets
+}
+if {$timing} {
+    repair -setup -setup_margin $setup_margin -skip_buffer_removal
+    repair -hold -hold_margin $hold_margin
+    repair -setup -setup_margin $setup_margin -skip_buffer_removal
+    repair_design -slew_margin 35 -cap_margin 10
+    buffer_stuck_nets
+}
 report_worst_slack -max
 report_worst_slack -min
 
