@@ -148,6 +148,8 @@ foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max
 }
 puts "eco: $stubborn delay cells on stubborn hold endpoints"
 
+puts "eco: [adopt_trunk_nets] trunk nets without the rule take it"
+puts "eco: [reroute_trunk_nets] trunk nets to reroute whole"
 legalize_and_route timing
 orfs_write_db $work/eco_routed.odb
 antenna_rounds timing

@@ -412,3 +412,29 @@ proc adopt_trunk_nets {} {
     }
     return $added
 }
+
+# Every trunk net is routed whole by the session that routes
+# Wires that a trunk net kept from the routed database came out of the
+# ECO's detailed routes altered though the net was never sent to the
+# router: in run r20's first session clock_tree_clk_182_net went from 418
+# to 412 wire shapes and clock_tree_clk_77_net from 1,000 to 1,046, and
+# sign-off found both open (clock_tree_clk_181/A and clock_tree_clk_73/A
+# cut off, LVS and routing) with three met3 pieces under the minimum area;
+# clknet_0_bypass_clk, also kept, had 147 met3 spacing errors against a
+# net rerouted beside it. The routed database before the ECO passes
+# sign-off's routing item. Run r19's repair round stopped with DRT-0206 on
+# the same clock_tree_clk_182_net, and run r17's second session met four
+# such nets; runs r12 to r17, which routed every trunk net whole in their
+# last routing session, passed LVS and DRC. Each session that routes
+# therefore drops every trunk net's wire before its first route, and the
+# router lays them again under the rule.
+proc reroute_trunk_nets {} {
+    set count 0
+    foreach net $::trunk_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    return $count
+}

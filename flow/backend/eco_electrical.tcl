@@ -2,11 +2,10 @@
 # Each round reads the last pass's result with its own extraction, so every
 # diode and reroute of that pass is in the parasitics. A round that finds
 # nothing to repair (no pin over its slew or capacitance limit at either
-# corner, no setup or hold miss, no antenna, no read-data detour and no
+# corner, no setup or hold miss, no antenna, no read-data detour, no
 # clock cell over the clock slew guard's limit, each as sign-off judges
-# it) fills the rows and writes the final database. The clock spread is
-# printed but not judged here, since the first session balances on the
-# routed tree and the clock report judges skew. Any other round repairs
+# it, and the clock spread within its limit below) fills the rows and
+# writes the final database. Any other round repairs
 # what it found, reroutes and repairs antennas as the first session does,
 # and its result is extracted and judged by the next round, so a net that
 # takes a diode is repaired again. The last round writes the final
@@ -152,12 +151,19 @@ set left $::env(REPORTS_DIR)/eco_round_${round}_left.rpt
 lassign [count_violators $left] misses sram_pins
 puts "eco: round $round finds $sram_pins SRAM address or mask pins over 0.10 ns and within 0.75 ns (not judged)"
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_round_${round}_antennas.log]
+# Clock spread of clk and lite_clk on late arrivals, against the plan's
+# 0.5 ns of skew at ss, which the clock report reads midway between early
+# and late arrivals. Run r20's first-session result spread 0.571 ns late and
+# 0.525 ns midway (clock report FAIL), about 1.09 to 1; the round balances
+# again over 0.50 ns late, which keeps the midway figure near 0.46 ns.
+set spread_limit 0.50
 lassign [balance_latest {clk lite_clk}] earliest latest
 set spread [expr {$latest - $earliest}]
 set clock_slews [clock_slew_guard $::env(PQR_CLOCK_SLEW) 1]
 puts [format "eco: round %d finds %d slew or capacitance pins, setup %.3f ns, hold %.3f ns, %d antenna nets, %d read-data detours, %d clock cells over %.2f ns, clock spread %.3f ns" \
     $round $misses $setup $hold $antennas [llength $detours] $clock_slews $::env(PQR_CLOCK_SLEW) $spread]
-if {$misses == 0 && $setup >= 0 && $hold >= 0 && $antennas == 0 && ![llength $detours] && !$clock_slews} {
+if {$misses == 0 && $setup >= 0 && $hold >= 0 && $antennas == 0 && ![llength $detours] && !$clock_slews
+    && $spread <= $spread_limit} {
     puts "eco: round $round has nothing to repair"
     finish
     exit
@@ -168,8 +174,9 @@ if {$misses == 0 && $setup >= 0 && $hold >= 0 && $antennas == 0 && ![llength $de
 # repaired every kind, sent 4,148 nets to the router and stopped there with
 # DRT-0206 on a trunk net.
 global_route -start_incremental
-# Clock balance on extracted arrivals, when the slew guard steps a cell
-if {$clock_slews} {
+# Clock balance on extracted arrivals, when the slew guard steps a cell or
+# the spread is over its limit
+if {$clock_slews || $spread > $spread_limit} {
     eco_balance [expr {$round * 100000}]
 }
 
@@ -217,12 +224,10 @@ foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max
 }
 puts "eco: $stubborn delay cells on stubborn hold endpoints"
 
-# Trunk nets that the changes made, or that lost a repeater, take the rule.
-# Their wires go, since they were laid at the default width. Every other
-# trunk net keeps its route. Runs r12 to r17 rerouted every trunk net here,
-# because run r12's leaf splits left trunk wires that the detailed router
-# found unconnected (DRT-0206); the first session splits no leaf net now.
+# Trunk nets that the changes made, or that lost a repeater, take the rule,
+# and every trunk net is routed whole (reroute_trunk_nets gives the cause).
 puts "eco: [adopt_trunk_nets] trunk nets without the rule take it"
+puts "eco: [reroute_trunk_nets] trunk nets to reroute whole"
 
 # A detour goes back to the global router (a load is reconnected, which
 # marks it for the incremental route) and loses its wire.
