@@ -271,6 +271,10 @@ the clock trunk report's open state with its five attempts.
        met3 and met4, none on the trunk-only route, but the signal route
        after it ran about thirty times slower and was stopped). The
        pieces come from the router's own pin access for a 0.6 um wire.
+       Release 1.0 (run r21): 2,516 deviations on the routed database and
+       3,459 on the final database (median 2.52 um), after the ECO routes
+       every trunk net whole again (keeping the routed trunk wires left
+       two trunk nets open in run r20).
      - ``scripts/clock_trunks.py`` on the routed and final databases
        fails; ``scripts/trunk_sort.py`` sorts the pieces by what stands
        over the pin.

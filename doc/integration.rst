@@ -31,40 +31,43 @@ registers that talk to the block's ports to the insertion delay below.
 ==========  ==================  ==================  =====================
 Clock       ss 100C aged        ff -40C fresh       Spread of registers
 ==========  ==================  ==================  =====================
-clk         7.13 ns             2.51 ns             0.44 ns ss, 0.18 ff
-lite_clk    7.14 ns             2.44 ns             0.27 ns ss, 0.09 ff
-bypass_clk  2.93 ns             1.07 ns             0.15 ns ss, 0.05 ff
+clk         4.46 ns             1.57 ns             0.45 ns ss, 0.17 ff
+lite_clk    4.42 ns             1.54 ns             0.19 ns ss, 0.12 ff
+bypass_clk  2.96 ns             1.08 ns             0.15 ns ss, 0.05 ff
 ==========  ==================  ==================  =====================
 
 These are mean arrivals at the registers, midway between early and late,
-on the ECO'd database with extracted parasitics (run r16,
-scripts/clock_report.tcl). clk and lite_clk together spread 0.44 ns at ss,
-within the plan's 0.5 ns, after the ECO's second session balanced the
-branches that its leaf splits had made early (run r15: 0.83 ns).
-The Liberty views carry the same figures.
+on the final database of run r21 (the release run) with extracted
+parasitics (scripts/clock_report.tcl). clk and lite_clk together spread
+0.446 ns at ss, within the plan's 0.5 ns. At tt the mean arrivals are
+2.38 ns (clk), 2.32 ns (lite_clk) and 1.62 ns (bypass_clk), and the
+register clock pin slew is at most 139.5 ps (sign-off's clocks item,
+run r21). The Liberty views carry the same figures.
 
 Timing reports
 --------------
 
 scripts/aged_reports.tcl reports setup at ss and hold at ss and ff, fresh
 and aged, in both modes, on the final database with extracted parasitics.
-On run r16 (worst slack in ns, failing endpoints in brackets):
+On run r21 (worst slack in ns, failing endpoints in brackets):
 
 ==============  =====  =====  ===============  ===========
 Corner          Mode   Age    Setup            Hold
 ==============  =====  =====  ===============  ===========
-ss 100C         func   fresh  1.138            0.464
-ss 100C         func   aged   0.336            0.185
-ss 100C         shift  fresh  18.155           0.464
-ss 100C         shift  aged   17.175           0.185
-ff -40C         func   fresh                   0.094
-ff -40C         func   aged                    0.000
-ff -40C         shift  fresh                   0.094
-ff -40C         shift  aged                    0.000
+ss 100C         func   fresh  0.414            0.431
+ss 100C         func   aged   0.091            0.253
+ss 100C         shift  fresh  17.954           0.431
+ss 100C         shift  aged   17.256           0.253
+ff -40C         func   fresh                   0.082
+ff -40C         func   aged                    0.029
+ff -40C         shift  fresh                   0.082
+ff -40C         shift  aged                    0.029
 ==============  =====  =====  ===============  ===========
 
-Every report is clean, with no failing endpoint. Hold at ff aged is met with
-no margin left (u_core/u_beat_fifo/ring[11] D, 0.000 ns).
+Every report is clean, with no failing endpoint. The worst setup path is
+bypass_rst_n to the bypass reset synchronizer's first flop, under its
+5 ns set_max_delay; the worst hold at ff aged is u_rate_control/word[3]
+D (0.029 ns).
 
 Resets
 ------
@@ -148,10 +151,11 @@ their drops add; the block's own analysis is fed at its edge pins alone, so
 its figure is the block's share. Each SRAM is taken as 6 mW.
 
 At the workload's activity (bench run test=workload, tt) the block takes
-160.2 mW, and the static drop is 0.43% on VDD (7.76 mV) and 0.42% on VSS
-(run r16, sign-off's power and IR checks), which leaves 2.57% of the 3%
-for the chip's own grid. The SRAMs' share is an estimate, since their
-views give no power of their own beyond the 6 mW.
+148.95 mW, of which 73.2 mW are the SRAMs' share and 23.7 mW the clock
+network, and the static drop is 0.378% on VDD (6.81 mV) (run r21,
+sign-off's power and IR checks), which leaves 2.62% of the 3% for the
+chip's own grid. The SRAMs' share is an estimate, since their views give
+no power of their own beyond the 6 mW.
 
 Signals use met1 to met4 only, so the top may route over the block on met5
 away from the straps.
@@ -170,7 +174,8 @@ Hand-off views
 --------------
 
 ``make -f flow/backend/Makefile views`` writes every view from the final
-database (the ECO variant) into build/backend/views:
+database (the ECO variant) into build/backend/views; release 1.0's views
+are those of run r21, from a clean checkout of f923be2:
 
 =============================  =============================================
 File                           Contents
@@ -194,7 +199,8 @@ SDC without set_driving_cell, and the grade set's derates are carried into
 it through an SDF (write_timing_model ignores derates). scripts/check_abstract.py
 compares every port's setup, hold and clock-to-output in each view with the
 block's own timing on the same conditions and fails beyond 20 ps (on
-run r16 every view is within 2.3 ps). Any
+run r21 every view is within 7.1 ps, the worst a bypass_out_data
+clock-to-output at ss). Any
 figure that rests on the SRAMs' typical-only model is an estimate. The
 views write only func mode, so shift timing of the ports is not in them;
 they carry no hold arc on the reset inputs.
