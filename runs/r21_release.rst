@@ -87,6 +87,12 @@ eco/6_final: SIGNOFF PASS, 28 passed.
 ``signoff run signoff/pqr.toml --release`` on the same build folder (its
 own --out) is recorded under Release bars below.
 
+Notes that sign-off printed and that stand as weaknesses, not failures:
+the equivalence of 41 of 20,826 compare points (u_mapper.l5_product
+bits) rests on 20,000 random cycles rather than a full proof; the SRAMs
+are black boxes to LVS and DRC, and their power and timing are estimates
+from typical-only views; DRC did not check density.
+
 Own checks
 ----------
 
@@ -146,3 +152,16 @@ doc/images/pqr_r21_final_units.png the final database by unit
 (scripts/layout_boxes.tcl and scripts/layout_picture.py). The pin table
 of the final database (doc/pin_table_final.txt, flow/pin_order.py
 --table) equals flow/pin_table.txt line for line below its header.
+
+Release bars
+------------
+
+``signoff run signoff/pqr.toml --release --out FOLDER -j 8`` from the
+run's clone, after ``make signoff`` had ended, on the same final
+database: SIGNOFF PASS, 29 passed (the record check now compares the
+run's 17 recorded figures and passes); not applicable: lock (sign-off
+finds no lock folder beside the clone; ``signoff lock`` in the project's
+checkout passes), frozen, rebuilt, levels, faults. It took about 29 min
+(its DRC item ended at 1,711 s) beside a CI rehearsal. The project's own listed miss, the clock trunk report, is not
+one of sign-off's checks.
+

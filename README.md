@@ -108,7 +108,11 @@ Release 1.0 is run r21 from a clean checkout of f923be2: SIGNOFF PASS,
   two trunk nets open and 150 met3 markers in run r20, so the ECO routes
   every trunk net whole again.
 - The release bars (`signoff run signoff/pqr.toml --release`) on run
-  r21's build: see runs/r21_release.rst, Release bars.
+  r21's final database give SIGNOFF PASS, 29 passed (runs/r21_release.rst,
+  Release bars). Sign-off's notes that stand: 41 of 20,826 equivalence
+  compare points rest on random simulation, the SRAMs are black boxes to
+  LVS and DRC with typical-only timing and power, and DRC did not check
+  density.
 - The locked planned size (`cells = 72,000`) is twice the requirements'
   figure of about 36,000. It matches the flow's way of counting, which maps
   each full adder into several gates.
