@@ -1,0 +1,232 @@
+#!/usr/bin/env python3
+"""Hold the routed clock trunk nets for a detailed route, or give them back.
+
+Modes (the trunk nets are those of scripts/clock_trunks.py):
+  special  each trunk net with a wire also gets special wiring, one box per
+           shape of its wire at its true size, and is marked special: the
+           detailed router reads special wiring at each box's width and never
+           routes a special net. Its regular wire stays in the database
+           untouched and its guides are removed.
+  restore  the special wiring goes and the nets are regular again; the
+           script exits 1 if a trunk net has no regular wire.
+  fixed    each trunk net's wire is encoded again with wire type FIXED,
+           shape for shape (the router reads FIXED wires as fixed nets).
+  routed   the same back to ROUTED.
+  adopt    every trunk net without the trunk rule takes it and the CLOCK
+           signal type, and loses its wire if it has one.
+
+Run inside OpenROAD: openroad -python -exit -no_init scripts/hold_trunks.py MODE IN_ODB OUT_ODB
+(PQR_SCRIPTS names the folder of clock_trunks.py when the script is run from a copy).
+A trial script of attempt seven (runs/r23_trunk_hold.rst); the flow does not run it.
+"""
+import os
+import sys
+
+import odb
+
+sys.path.insert(0, os.environ.get("PQR_SCRIPTS", os.path.dirname(os.path.abspath(__file__))))
+from clock_trunks import trunks  # noqa: E402
+
+
+def shape_list(wire):
+    """(kind, layer or via, box or point) of every shape of a wire."""
+    out = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                # the via's origin: the path point it stands at
+                out.append(("via", via, (path_shape.point.getX(), path_shape.point.getY()),
+                            (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
+            else:
+                out.append(("box", shape.getTechLayer(), None,
+                            (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
+    return out
+
+
+def hold_special(block):
+    count = boxes = vias = 0
+    for net in trunks(block):
+        wire = net.getWire()
+        if wire is None:
+            sys.exit(f"hold_trunks: {net.getName()} has no wire")
+        if list(net.getSWires()):
+            sys.exit(f"hold_trunks: {net.getName()} has special wiring already")
+        swire = odb.dbSWire_create(net, "ROUTED")
+        for kind, what, point, box in shape_list(wire):
+            if kind == "via":
+                if isinstance(what, odb.dbTechVia):
+                    odb.dbSBox_create(swire, what, point[0], point[1], "NONE")
+                else:
+                    odb.dbSBox_create(swire, what, point[0], point[1], "NONE")
+                vias += 1
+            else:
+                x1, y1, x2, y2 = box
+                horizontal = (x2 - x1) > (y2 - y1) or (
+                    (x2 - x1) == (y2 - y1) and what.getDirection() == "HORIZONTAL")
+                direction = odb.dbSBox.HORIZONTAL if horizontal else odb.dbSBox.VERTICAL
+                # a wire shape type other than NONE: the router reads the box
+                # with truncated ends, at its true length
+                odb.dbSBox_create(swire, what, x1, y1, x2, y2, "STRIPE", direction)
+                boxes += 1
+        net.setSpecial()
+        net.clearGuides()
+        count += 1
+    print(f"hold_trunks: {count} trunk nets held as special wiring ({boxes} boxes, {vias} vias), guides removed")
+
+
+def restore(block):
+    count = 0
+    for net in trunks(block):
+        for swire in list(net.getSWires()):
+            odb.dbSWire_destroy(swire)
+        if net.isSpecial():
+            net.clearSpecial()
+            count += 1
+        if net.getWire() is None:
+            sys.exit(f"hold_trunks: {net.getName()} has no regular wire")
+    print(f"hold_trunks: {count} trunk nets regular again")
+
+
+def reencode(net, wire_type):
+    wire = net.getWire()
+    dec = odb.dbWireDecoder()
+    dec.begin(wire)
+    ops = []
+    last = None
+    op = dec.next()
+    while op != odb.dbWireDecoder.END_DECODE:
+        if op == odb.dbWireDecoder.PATH:
+            ops.append(["PATH", dec.getLayer(), None])
+        elif op == odb.dbWireDecoder.JUNCTION:
+            ops.append(["JUNCTION", dec.getLayer(), None, dec.getJunctionValue()])
+        elif op == odb.dbWireDecoder.SHORT:
+            ops.append(["SHORT", dec.getLayer(), None, dec.getJunctionValue()])
+        elif op == odb.dbWireDecoder.VWIRE:
+            ops.append(["VWIRE", dec.getLayer(), None, dec.getJunctionValue()])
+        elif op == odb.dbWireDecoder.RULE:
+            ops[-1][2] = dec.getRule()
+        elif op == odb.dbWireDecoder.POINT:
+            point = tuple(dec.getPoint())
+            last = point[:2]
+            ops.append(["POINT", dec.getJunctionId(), point])
+        elif op == odb.dbWireDecoder.POINT_EXT:
+            point = tuple(dec.getPoint_ext())
+            last = point[:2]
+            ops.append(["POINT_EXT", dec.getJunctionId(), point])
+        elif op == odb.dbWireDecoder.VIA:
+            ops.append(["VIA", dec.getJunctionId(), dec.getVia()])
+        elif op == odb.dbWireDecoder.TECH_VIA:
+            ops.append(["TECH_VIA", dec.getJunctionId(), dec.getTechVia()])
+        elif op == odb.dbWireDecoder.RECT:
+            # the decoder's rectangle is relative to the path's last point;
+            # its absolute box is the wire's shape at this id
+            shape = odb.dbShape()
+            wire.getShape(dec.getJunctionId(), shape)
+            ops.append(["RECT", dec.getJunctionId(), (shape.xMin() - last[0], shape.yMin() - last[1],
+                                                      shape.xMax() - last[0], shape.yMax() - last[1])])
+        elif op == odb.dbWireDecoder.ITERM:
+            ops.append(["ITERM", dec.getITerm()])
+        elif op == odb.dbWireDecoder.BTERM:
+            ops.append(["BTERM", dec.getBTerm()])
+        else:
+            sys.exit(f"hold_trunks: {net.getName()}: wire opcode {op} not handled")
+        op = dec.next()
+    enc = odb.dbWireEncoder()
+    enc.begin(wire)
+    ids = {}
+    for item in ops:
+        kind = item[0]
+        if kind == "PATH":
+            if item[2] is not None:
+                enc.newPath(item[1], wire_type, item[2])
+            else:
+                enc.newPath(item[1], wire_type)
+        elif kind in ("JUNCTION", "SHORT", "VWIRE"):
+            junction = ids[item[3]]
+            if kind == "JUNCTION":
+                if item[2] is not None:
+                    enc.newPath(junction, wire_type, item[2])
+                else:
+                    enc.newPath(junction, wire_type)
+            elif kind == "SHORT":
+                if item[2] is not None:
+                    enc.newPathShort(junction, item[1], wire_type, item[2])
+                else:
+                    enc.newPathShort(junction, item[1], wire_type)
+            else:
+                if item[2] is not None:
+                    enc.newPathVirtualWire(junction, item[1], wire_type, item[2])
+                else:
+                    enc.newPathVirtualWire(junction, item[1], wire_type)
+        elif kind == "POINT":
+            ids[item[1]] = enc.addPoint(*item[2])
+        elif kind == "POINT_EXT":
+            ids[item[1]] = enc.addPoint(*item[2])
+        elif kind == "VIA":
+            ids[item[1]] = enc.addVia(item[2])
+        elif kind == "TECH_VIA":
+            ids[item[1]] = enc.addTechVia(item[2])
+        elif kind == "RECT":
+            ids[item[1]] = enc.addRect(*item[2])
+        elif kind == "ITERM":
+            enc.addITerm(item[1])
+        elif kind == "BTERM":
+            enc.addBTerm(item[1])
+    enc.end()
+
+
+def wire_type_of(net):
+    dec = odb.dbWireDecoder()
+    dec.begin(net.getWire())
+    dec.next()
+    return dec.getWireType()
+
+
+def main():
+    mode, src, dst = sys.argv[1:4]
+    db = odb.dbDatabase.create()
+    if odb.read_db(db, src) is None:
+        sys.exit(f"hold_trunks: cannot read {src}")
+    block = db.getChip().getBlock()
+    if mode == "special":
+        hold_special(block)
+    elif mode == "restore":
+        restore(block)
+    elif mode in ("fixed", "routed"):
+        wire_type = mode.upper()
+        count = 0
+        for net in trunks(block):
+            if net.getWire() is None:
+                sys.exit(f"hold_trunks: {net.getName()} has no wire")
+            reencode(net, wire_type)
+            if wire_type_of(net) != wire_type:
+                sys.exit(f"hold_trunks: {net.getName()} reads {wire_type_of(net)} after encoding")
+            count += 1
+        print(f"hold_trunks: {count} trunk nets encoded {wire_type}")
+    elif mode == "adopt":
+        rule = block.findNonDefaultRule("clock_trunk")
+        if rule is None:
+            sys.exit("hold_trunks: no clock_trunk rule")
+        count = 0
+        for net in trunks(block):
+            if net.getNonDefaultRule() is None or net.getSigType() != "CLOCK":
+                net.setNonDefaultRule(rule)
+                net.setSigType("CLOCK")
+                if net.getWire() is not None:
+                    odb.dbWire_destroy(net.getWire())
+                print(f"hold_trunks: {net.getName()} takes the trunk rule")
+                count += 1
+        print(f"hold_trunks: {count} trunk nets take the rule")
+    else:
+        sys.exit(f"hold_trunks: unknown mode {mode}")
+    odb.write_db(db, dst)
+
+
+if __name__ == "__main__":
+    main()
