@@ -5,10 +5,22 @@ Modes (the trunk nets are those of scripts/clock_trunks.py):
   special  each trunk net with a wire also gets special wiring, one box per
            shape of its wire at its true size, and is marked special: the
            detailed router reads special wiring at each box's width and never
-           routes a special net. Its regular wire stays in the database
-           untouched and its guides are removed.
-  restore  the special wiring goes and the nets are regular again; the
-           script exits 1 if a trunk net has no regular wire.
+           routes a special net. Its regular wire stays in the database,
+           encoded with wire type FIXED, since the router's write-back
+           destroys every regular wire that is not FIXED (special nets'
+           too) and writes only the nets it routed; its guides are removed.
+  shadow   each trunk net's wire is encoded FIXED (the router neither lays it
+           again nor writes over it), and a net of no pins, pqr_trunk_shadow,
+           marked special, carries one special box per shape of every trunk
+           wire at its true size, since the router reads a regular wire at
+           the layer's default width. Guides of the trunk nets are removed.
+           (Run r23 found that the router's write-back crashes on special
+           nets with pins: DRT-0300, or a segmentation fault in
+           dbITerm::setAccessPoint.)
+  unshadow the shadow net goes and the trunk wires are ROUTED again.
+  restore  the special wiring goes, the regular wire is ROUTED again and
+           the nets are regular; the script exits 1 if a trunk net has no
+           regular wire.
   fixed    each trunk net's wire is encoded again with wire type FIXED,
            shape for shape (the router reads FIXED wires as fixed nets).
   routed   the same back to ROUTED.
@@ -74,10 +86,65 @@ def hold_special(block):
                 # with truncated ends, at its true length
                 odb.dbSBox_create(swire, what, x1, y1, x2, y2, "STRIPE", direction)
                 boxes += 1
+        reencode(net, "FIXED")
         net.setSpecial()
         net.clearGuides()
         count += 1
     print(f"hold_trunks: {count} trunk nets held as special wiring ({boxes} boxes, {vias} vias), guides removed")
+
+
+def add_boxes(swire, wire):
+    boxes = vias = 0
+    for kind, what, point, box in shape_list(wire):
+        if kind == "via":
+            odb.dbSBox_create(swire, what, point[0], point[1], "NONE")
+            vias += 1
+        else:
+            x1, y1, x2, y2 = box
+            horizontal = (x2 - x1) > (y2 - y1) or (
+                (x2 - x1) == (y2 - y1) and what.getDirection() == "HORIZONTAL")
+            direction = odb.dbSBox.HORIZONTAL if horizontal else odb.dbSBox.VERTICAL
+            # a wire shape type other than NONE: the router reads the box
+            # with truncated ends, at its true length
+            odb.dbSBox_create(swire, what, x1, y1, x2, y2, "STRIPE", direction)
+            boxes += 1
+    return boxes, vias
+
+
+SHADOW = "pqr_trunk_shadow"
+
+
+def shadow(block):
+    if block.findNet(SHADOW) is not None:
+        sys.exit(f"hold_trunks: {SHADOW} exists already")
+    net_shadow = odb.dbNet_create(block, SHADOW)
+    net_shadow.setSpecial()
+    swire = odb.dbSWire_create(net_shadow, "ROUTED")
+    count = boxes = vias = 0
+    for net in trunks(block):
+        if net.getWire() is None:
+            sys.exit(f"hold_trunks: {net.getName()} has no wire")
+        b, v = add_boxes(swire, net.getWire())
+        boxes += b
+        vias += v
+        reencode(net, "FIXED")
+        net.clearGuides()
+        count += 1
+    print(f"hold_trunks: {count} trunk nets FIXED, shadowed by {SHADOW} ({boxes} boxes, {vias} vias), guides removed")
+
+
+def unshadow(block):
+    net_shadow = block.findNet(SHADOW)
+    if net_shadow is None:
+        sys.exit(f"hold_trunks: no {SHADOW}")
+    odb.dbNet_destroy(net_shadow)
+    count = 0
+    for net in trunks(block):
+        if net.getWire() is None:
+            sys.exit(f"hold_trunks: {net.getName()} has no wire")
+        reencode(net, "ROUTED")
+        count += 1
+    print(f"hold_trunks: {SHADOW} removed, {count} trunk nets ROUTED again")
 
 
 def restore(block):
@@ -90,6 +157,7 @@ def restore(block):
             count += 1
         if net.getWire() is None:
             sys.exit(f"hold_trunks: {net.getName()} has no regular wire")
+        reencode(net, "ROUTED")
     print(f"hold_trunks: {count} trunk nets regular again")
 
 
@@ -198,6 +266,10 @@ def main():
         hold_special(block)
     elif mode == "restore":
         restore(block)
+    elif mode == "shadow":
+        shadow(block)
+    elif mode == "unshadow":
+        unshadow(block)
     elif mode in ("fixed", "routed"):
         wire_type = mode.upper()
         count = 0

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Judging a trial of attempt seven (runs/r23_trunk_hold.rst; the flow does not
 # run it): the trunk nets made regular again (scripts/hold_trunks.py
-# restore), their wires compared shape for shape with the trunk-only route
+# their wires compared shape for shape with the trunk-only route
 # (scripts/trunk_shapes.py), the trunk report on the result, then filler
 # cells, the final database and its GDS as the flow's base variant in a work
 # folder of the trial's own (the other stages linked from a reference
@@ -12,7 +12,7 @@
 set -e
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 T=$(readlink -f "$1"); S1=$(readlink -f "$2"); REF=$(readlink -f "$3")
-openroad -python -exit -no_init "$ROOT/scripts/hold_trunks.py" restore "$T/signal.odb" "$T/routed.odb" > "$T/restore.log" 2>&1
+openroad -python -exit -no_init "$ROOT/scripts/hold_trunks.py" "${HOLD_UNDO:-unshadow}" "$T/signal.odb" "$T/routed.odb" > "$T/restore.log" 2>&1
 status=0
 openroad -python -exit -no_init "$ROOT/scripts/trunk_shapes.py" --before "$S1" --after "$T/routed.odb" > "$T/shapes.log" 2>&1 || status=1
 openroad -python -exit -no_init "$ROOT/scripts/clock_trunks.py" --odb "$T/routed.odb" > "$T/trunks_report.log" 2>&1 || status=1
