@@ -1,7 +1,8 @@
 #!/bin/bash
 # Judging a trial of attempt seven (runs/r23_trunk_hold.rst; the flow does not
-# run it): the trunk nets made regular again (scripts/hold_trunks.py
-# their wires compared shape for shape with the trunk-only route
+# run): the trunk nets given back (scripts/hold_trunks.py unshadow, or the
+# mode that HOLD_UNDO names), their wires compared shape for shape with the
+# trunk-only route
 # (scripts/trunk_shapes.py), the trunk report on the result, then filler
 # cells, the final database and its GDS as the flow's base variant in a work
 # folder of the trial's own (the other stages linked from a reference
