@@ -1,42 +1,31 @@
 #!/usr/bin/env python3
-"""Hold the routed clock trunk nets for a detailed route, or give them back.
+"""Trunk wires held for the signal route, and given back.
 
-Modes (the trunk nets are those of scripts/clock_trunks.py):
-  special  each trunk net with a wire also gets special wiring, one box per
-           shape of its wire at its true size, and is marked special: the
-           detailed router reads special wiring at each box's width and never
-           routes a special net. Its regular wire stays in the database,
-           encoded with wire type FIXED, since the router's write-back
-           destroys every regular wire that is not FIXED (special nets'
-           too) and writes only the nets it routed; its guides are removed.
-  shadow   each trunk net's wire is encoded FIXED (the router neither lays it
-           again nor writes over it), and a net of no pins, pqr_trunk_shadow,
-           marked special, carries one special box per shape of every trunk
-           wire at its true size, since the router reads a regular wire at
-           the layer's default width. Guides of the trunk nets are removed.
-           (Run r23 found that the router's write-back crashes on special
-           nets with pins: DRT-0300, or a segmentation fault in
-           dbITerm::setAccessPoint.)
-  unshadow the shadow net goes and the trunk wires are ROUTED again.
-  restore  the special wiring goes, the regular wire is ROUTED again and
-           the nets are regular; the script exits 1 if a trunk net has no
-           regular wire.
-  fixed    each trunk net's wire is encoded again with wire type FIXED,
-           shape for shape (the router reads FIXED wires as fixed nets).
-  routed   the same back to ROUTED.
-  adopt    every trunk net without the trunk rule takes it and the CLOCK
-           signal type, and loses its wire if it has one.
+The detailed router reads a regular wire at the layer's default width, so
+a 0.60 um trunk wire reads as 0.30 um wide; it lays a routed net again
+once markers stay on it; and before it writes back it destroys every
+regular wire that is not FIXED (run r23). The trunk nets are those of
+scripts/clock_trunks.py.
 
+  shadow    each trunk net's wire is encoded again, shape for shape, with
+            wire type FIXED, so that the router neither lays it again nor
+            writes over it, and its guides are removed; a net of no pins,
+            pqr_trunk_shadow, marked special, carries one special box for
+            every shape of every trunk wire at its true size, which the
+            router reads box by box. (Run r23: with the trunk nets
+            themselves special the router's write-back of pin access
+            stopped, DRT-0300 or a segmentation fault.)
+  unshadow  pqr_trunk_shadow goes and every trunk wire is ROUTED again.
+
+The script exits 1 when a trunk net has no wire.
 Run inside OpenROAD: openroad -python -exit -no_init scripts/hold_trunks.py MODE IN_ODB OUT_ODB
-(PQR_SCRIPTS names the folder of clock_trunks.py when the script is run from a copy).
-A trial script of attempt seven (runs/r23_trunk_hold.rst); the flow does not run it.
 """
 import os
 import sys
 
 import odb
 
-sys.path.insert(0, os.environ.get("PQR_SCRIPTS", os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from clock_trunks import trunks  # noqa: E402
 
 
@@ -59,38 +48,6 @@ def shape_list(wire):
                 out.append(("box", shape.getTechLayer(), None,
                             (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
     return out
-
-
-def hold_special(block):
-    count = boxes = vias = 0
-    for net in trunks(block):
-        wire = net.getWire()
-        if wire is None:
-            sys.exit(f"hold_trunks: {net.getName()} has no wire")
-        if list(net.getSWires()):
-            sys.exit(f"hold_trunks: {net.getName()} has special wiring already")
-        swire = odb.dbSWire_create(net, "ROUTED")
-        for kind, what, point, box in shape_list(wire):
-            if kind == "via":
-                if isinstance(what, odb.dbTechVia):
-                    odb.dbSBox_create(swire, what, point[0], point[1], "NONE")
-                else:
-                    odb.dbSBox_create(swire, what, point[0], point[1], "NONE")
-                vias += 1
-            else:
-                x1, y1, x2, y2 = box
-                horizontal = (x2 - x1) > (y2 - y1) or (
-                    (x2 - x1) == (y2 - y1) and what.getDirection() == "HORIZONTAL")
-                direction = odb.dbSBox.HORIZONTAL if horizontal else odb.dbSBox.VERTICAL
-                # a wire shape type other than NONE: the router reads the box
-                # with truncated ends, at its true length
-                odb.dbSBox_create(swire, what, x1, y1, x2, y2, "STRIPE", direction)
-                boxes += 1
-        reencode(net, "FIXED")
-        net.setSpecial()
-        net.clearGuides()
-        count += 1
-    print(f"hold_trunks: {count} trunk nets held as special wiring ({boxes} boxes, {vias} vias), guides removed")
 
 
 def add_boxes(swire, wire):
@@ -147,21 +104,21 @@ def unshadow(block):
     print(f"hold_trunks: {SHADOW} removed, {count} trunk nets ROUTED again")
 
 
-def restore(block):
-    count = 0
-    for net in trunks(block):
-        for swire in list(net.getSWires()):
-            odb.dbSWire_destroy(swire)
-        if net.isSpecial():
-            net.clearSpecial()
-            count += 1
-        if net.getWire() is None:
-            sys.exit(f"hold_trunks: {net.getName()} has no regular wire")
-        reencode(net, "ROUTED")
-    print(f"hold_trunks: {count} trunk nets regular again")
+def shape_key(wire):
+    return sorted((kind, what.getName(), point, box) for kind, what, point, box in shape_list(wire))
 
 
 def reencode(net, wire_type):
+    """Encodes the net's wire again with the wire type, and checks it shape for shape."""
+    before = shape_key(net.getWire())
+    encode(net, wire_type)
+    if shape_key(net.getWire()) != before:
+        sys.exit(f"hold_trunks: {net.getName()} changed shape on encoding")
+    if wire_type_of(net) != wire_type:
+        sys.exit(f"hold_trunks: {net.getName()} reads {wire_type_of(net)} after encoding")
+
+
+def encode(net, wire_type):
     wire = net.getWire()
     dec = odb.dbWireDecoder()
     dec.begin(wire)
@@ -262,39 +219,10 @@ def main():
     if odb.read_db(db, src) is None:
         sys.exit(f"hold_trunks: cannot read {src}")
     block = db.getChip().getBlock()
-    if mode == "special":
-        hold_special(block)
-    elif mode == "restore":
-        restore(block)
-    elif mode == "shadow":
+    if mode == "shadow":
         shadow(block)
     elif mode == "unshadow":
         unshadow(block)
-    elif mode in ("fixed", "routed"):
-        wire_type = mode.upper()
-        count = 0
-        for net in trunks(block):
-            if net.getWire() is None:
-                sys.exit(f"hold_trunks: {net.getName()} has no wire")
-            reencode(net, wire_type)
-            if wire_type_of(net) != wire_type:
-                sys.exit(f"hold_trunks: {net.getName()} reads {wire_type_of(net)} after encoding")
-            count += 1
-        print(f"hold_trunks: {count} trunk nets encoded {wire_type}")
-    elif mode == "adopt":
-        rule = block.findNonDefaultRule("clock_trunk")
-        if rule is None:
-            sys.exit("hold_trunks: no clock_trunk rule")
-        count = 0
-        for net in trunks(block):
-            if net.getNonDefaultRule() is None or net.getSigType() != "CLOCK":
-                net.setNonDefaultRule(rule)
-                net.setSigType("CLOCK")
-                if net.getWire() is not None:
-                    odb.dbWire_destroy(net.getWire())
-                print(f"hold_trunks: {net.getName()} takes the trunk rule")
-                count += 1
-        print(f"hold_trunks: {count} trunk nets take the rule")
     else:
         sys.exit(f"hold_trunks: unknown mode {mode}")
     odb.write_db(db, dst)

@@ -5,7 +5,8 @@ For each trunk net (as scripts/clock_trunks.py finds them) the shapes of its wir
 listed in both databases; the script prints how many nets are unrouted, kept shape for
 shape, changed or rerouted, and the shape counts before and after.
 It exits 1 when a trunk net of the first database has no wire in the second or when
-either database cannot be read.
+either database cannot be read, and with --same also when a trunk net is unrouted in the
+first database or its wire differs in the second.
 
 Run inside OpenROAD: openroad -python -exit -no_init scripts/trunk_shapes.py --before A --after B
 """
@@ -44,6 +45,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
+    parser.add_argument("--same", action="store_true", help="every trunk wire must be kept shape for shape")
     args = parser.parse_args()
     before = shapes_by_net(args.before)
     after = shapes_by_net(args.after)
@@ -71,7 +73,7 @@ def main():
     print(f"trunk_shapes: {len(before)} trunk nets; unrouted before {unrouted}, kept {kept}, changed {changed}, "
           f"without wire after {lost}")
     print(f"trunk_shapes: shapes before {shapes_before}, after {shapes_after}, alike {common}")
-    if lost:
+    if lost or (args.same and (changed or unrouted)):
         sys.exit(1)
 
 

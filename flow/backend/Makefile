@@ -112,23 +112,41 @@ do-grt-plain:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/backend/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	test -f $(RESULTS)/5_1_grt.odb
 
+# Detailed routing in two sessions (runs r22, r23). Session 1 routes the
+# clock trunk nets alone on met3 and met4 (flow/backend/trunk_route.tcl);
+# scripts/hold_trunks.py then encodes their wires FIXED and shadows them at
+# their true width; session 2 routes every other net around them
+# (flow/backend/detail_route.tcl); the trunk wires are given back and must
+# come out shape for shape as session 1 laid them.
 # ROUTE_ITERATIONS=6 gives a short run for a first database. Antenna repair
 # is left to the ECO: ORFS's round after detailed routing stopped with
 # GRT-0183 on a trunk-rule clock net and lost the route (run r11).
 ROUTE_ITERATIONS ?= 64
-ROUTE_ANTENNAS ?= 0
-route_sources = $(grt-plain_sources)
+route_sources = $(grt-plain_sources) $(addprefix $(ROOT)/flow/backend/,trunk_route.tcl route_trunks.tcl detail_route.tcl) \
+	$(addprefix $(ROOT)/scripts/,hold_trunks.py clock_trunks.py trunk_shapes.py)
 route_inputs = $(route_sources) $(addprefix $(RESULTS)/,5_1_grt.odb 5_1_grt.sdc route.guide)
 route_results = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
-route_settings = $(grt-plain_settings) ROUTE_CORES=$(ROUTE_CORES) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-	ROUTE_ANTENNAS=$(ROUTE_ANTENNAS)
+route_settings = $(grt-plain_settings) ROUTE_CORES=$(ROUTE_CORES) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
 route:
 	$(call stage,route)
 
+# ORFS's run target pipes into tee and loses the exit status: each session's
+# database is written last, so its absence marks a failed session.
 do-route:
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) SKIP_ANTENNA_REPAIR_POST_DRT=$(if $(filter 1,$(ROUTE_ANTENNAS)),0,1) \
-		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	rm -f $(addprefix $(RESULTS)/,5_1_grt_trunks.odb 5_1_grt_held.odb 5_2_route_held.odb 5_2_route.odb)
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(ROOT)/flow/backend/trunk_route.tcl RUN_LOG_NAME_STEM=5_2_route_trunks
+	test -f $(RESULTS)/5_1_grt_trunks.odb
+	cd $(ROOT) && openroad -python -exit -no_init scripts/hold_trunks.py shadow $(RESULTS)/5_1_grt_trunks.odb \
+		$(RESULTS)/5_1_grt_held.odb | tee $(LOGS)/5_2_route_hold.log; test $${PIPESTATUS[0]} -eq 0
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) \
+		run RUN_SCRIPT=$(ROOT)/flow/backend/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
+	test -f $(RESULTS)/5_2_route_held.odb
+	cd $(ROOT) && openroad -python -exit -no_init scripts/hold_trunks.py unshadow $(RESULTS)/5_2_route_held.odb \
+		$(RESULTS)/5_2_route.odb | tee -a $(LOGS)/5_2_route_hold.log; test $${PIPESTATUS[0]} -eq 0
+	cd $(ROOT) && openroad -python -exit -no_init scripts/trunk_shapes.py --same --before $(RESULTS)/5_1_grt_trunks.odb \
+		--after $(RESULTS)/5_2_route.odb | tee $(LOGS)/5_2_route_trunk_shapes.log; test $${PIPESTATUS[0]} -eq 0
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc
 
 finish:
 	$(ORFS) SKIP_REPORT_METRICS=1 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

@@ -1,21 +1,14 @@
-# Trial step: the clock trunk nets routed alone, on met3 and met4
+# Detailed route, step 1: the clock trunk nets routed alone, on met3 and met4
 # Every clock net under the trunk rule that has no wire is routed by the
 # detailed router, alone: every other net's guides are set aside, so that
 # the wires of other nets, where they stand, are fixed shapes to route
 # around; the router may use only the layers PQR_TRUNK_LAYERS (default
 # met3-met4) and reaches the pins by via stacks; the guides go back after.
-# PQR_TRUNK_UNIDIRECTIONAL=1 holds each of those layers to its own
-# direction. PQR_TRUNK_CLEAN=1 makes any router violation left an error.
-# The flow does not use this step (runs r18 and r22, doc/design_review.rst
-# R23): flow/backend/trunk_trial.tcl runs it for the trials.
-#
-# The router reads the design, its layer range and its settings at its
-# first call in a session and keeps them for every later call, so this
-# must be the session's only detailed route: in run r18's trial the signal
-# route in the same session still had met3 and met4 only and ran about
-# thirty times slower (run r22's study). Run r18's trial also left the
-# clock ports' own nets out, after a DRT-0255 on test_mode in that
-# same-session signal route; they are routed here with the rest.
+# PQR_TRUNK_CLEAN=1 makes any router violation left an error.
+# flow/backend/trunk_route.tcl runs it in a session of its own: the router
+# reads the design, its layer range and its settings at its first call in
+# a session and keeps them for every later call (run r22's study), so the
+# signal route runs in a new session (flow/backend/detail_route.tcl).
 set block [ord::get_db_block]
 set trunk_nets {}
 set to_route {}
@@ -56,9 +49,6 @@ if {![llength $to_route]} {
 
     set layers [expr {[info exists ::env(PQR_TRUNK_LAYERS)] ? $::env(PQR_TRUNK_LAYERS) : "met3-met4"}]
     set_routing_layers -signal $layers -clock $layers
-    if {[info exists ::env(PQR_TRUNK_UNIDIRECTIONAL)] && $::env(PQR_TRUNK_UNIDIRECTIONAL) eq "1"} {
-        foreach layer [split $layers -] { drt::detailed_route_set_unidirectional_layer $layer }
-    }
     detailed_route -output_drc $::env(REPORTS_DIR)/trunks_drc.rpt -droute_end_iter 64 -verbose 1
     set violations [detailed_route_num_drvs]
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
