@@ -9,8 +9,16 @@
 utl::set_metrics_stage "detailedroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt_held.odb 5_1_grt.sdc
-if {![grt::have_routes]} {
-    error "detail_route: no global route in 5_1_grt_held.odb"
+# grt::have_routes, which the stock step asks, is false here: the held
+# trunk nets have no guides. Every other net with two pins or more must
+# have them.
+set unguided 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getITermCount] + [$net getBTermCount] < 2} continue
+    if {![llength [$net getGuides]]} { incr unguided }
+}
+if {$unguided} {
+    error "detail_route: $unguided nets to route have no guides"
 }
 if {[[ord::get_db_block] findNet pqr_trunk_shadow] eq "NULL"} {
     error "detail_route: the trunk wires are not held (no pqr_trunk_shadow)"
