@@ -20,7 +20,7 @@ an own tree of equal depth) together with a floorplan change (the top
 strip widened to about 100 um), and a fresh reading of the requirements and
 the revised plan raised R18 to R22. R18 was fixed before the tree went on;
 R19 is partly fixed; R20 to R22 are open or settled by a figure. R23 keeps
-the clock trunk report's open state with its six attempts.
+the clock trunk report's open state with its seven attempts.
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +262,7 @@ the clock trunk report's open state with its six attempts.
        database), although every met1 and met2 guide of a trunk net is pin
        access.
      - medium
-     - Six attempts, none enough: guides on met3 and met4 for clock
+     - Seven attempts, the last kept for the route only: guides on met3 and met4 for clock
        nets (runs r11, r12), the trunk rule through the ECO (r14), gates
        at the leaves and a tree of equal depth with fewer trunk nets
        (r17), and the trunk nets routed alone before the signal nets
@@ -286,6 +286,16 @@ the clock trunk report's open state with its six attempts.
        without guides open (trial D, 423); with their guides kept it laid
        58 again (trial D2, 638) and left the bypass clock's port net
        unconnected. Not kept; runs/r22_trunk_study.rst.
+       Seventh attempt (run r23): the router reads a regular 0.60 um wire
+       as 0.30 um wide (a probe wire 0.15 um from it passes its check),
+       and keeps a FIXED wire shape for shape; so after the trunk-only
+       route the trunk wires are encoded FIXED and shadowed by a special
+       net of their true boxes while every other net routes. On run
+       r21's global route: 0 router violations, 0 deviations on the
+       routed database, DRC and LVS clean, no open net; kept as the
+       flow's detailed route. Open: the ECO routes every trunk net again
+       (395 of 711 have new or changed pins), so the final database
+       still fails; runs/r23_trunk_hold.rst.
      - ``scripts/clock_trunks.py`` on the routed and final databases
        fails; ``scripts/trunk_sort.py`` sorts the pieces by what stands
        over the pin.

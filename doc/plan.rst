@@ -663,7 +663,16 @@ signal route after it was slow only because it ran in the same session,
 where the router keeps the layer range of its first call; in a new
 session it takes its usual time, but the router then finds same-net
 markers on the met3-met4 wires and lays those nets again on every layer
-(run r22), so the flow does not use it.
+(run r22). The markers come from the router's reading: it reads a
+regular 0.60 um wire back at the layer's default 0.30 um (run r23's
+probe). The flow's detailed route is therefore two sessions: the trunk
+nets alone on met3 and met4 (``flow/backend/trunk_route.tcl``), then
+every other net with each trunk wire encoded FIXED, which the router
+neither lays again nor writes over, and shadowed by a special net whose
+boxes are the trunk wires at their true size
+(``scripts/hold_trunks.py``, ``flow/backend/detail_route.tcl``). On run
+r21's global route the routed database meets the trunk report. The ECO
+still routes every trunk net again, so the final database does not.
 
 =====================================  ==========  =========================  ==========================
 Figure                                 Target      Run r16, routed after ECO  Run r17, after the tree

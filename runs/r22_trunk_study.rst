@@ -273,7 +273,11 @@ PQR_TRUNK_UNIDIRECTIONAL), ``flow/backend/fix_trunk_wires.tcl`` and
 database has no wire in the second: 466 of 466 against run r21's global
 route) and ``scripts/stamp_lines.py``. Study 1 ran
 ``flow/backend/route_trunks.tcl`` as of b9deec8, which left the port nets
-out; the trials ran the version committed with this record.
+out; the trials ran the version committed with this record (0177bf3).
+These trial scripts were removed from the repository after run r23
+(runs/r23_trunk_hold.rst); they stand in 0177bf3. ``route_trunks.tcl``
+and ``scripts/trunk_shapes.py`` became steps of the flow's detailed route
+in run r23.
 
 Also in this run
 ----------------
