@@ -15,10 +15,14 @@ scripts/clock_trunks.py.
             router reads box by box. (Run r23: with the trunk nets
             themselves special the router's write-back of pin access
             stopped, DRT-0300 or a segmentation fault.)
-  unshadow  pqr_trunk_shadow goes and every trunk wire is ROUTED again.
+  unshadow  pqr_trunk_shadow goes, every trunk wire is ROUTED again, and each
+            trunk net takes back its guides from GUIDES_ODB (the database
+            before shadow): the ECO routes a trunk net again only if it has
+            guides, and in run r24, where they were missing, it left 372
+            trunk nets without a wire.
 
 The script exits 1 when a trunk net has no wire.
-Run inside OpenROAD: openroad -python -exit -no_init scripts/hold_trunks.py MODE IN_ODB OUT_ODB
+Run inside OpenROAD: openroad -python -exit -no_init scripts/hold_trunks.py MODE IN_ODB OUT_ODB [GUIDES_ODB]
 """
 import os
 import sys
@@ -88,6 +92,29 @@ def shadow(block):
         net.clearGuides()
         count += 1
     print(f"hold_trunks: {count} trunk nets FIXED, shadowed by {SHADOW} ({boxes} boxes, {vias} vias), guides removed")
+
+
+def copy_guides(block, source):
+    """Guides of every trunk net of block, as source has them, flags included."""
+    tech = block.getDb().getTech()
+    count = 0
+    for net in trunks(block):
+        if list(net.getGuides()):
+            sys.exit(f"hold_trunks: {net.getName()} has guides already")
+        other = source.findNet(net.getName())
+        if other is None or not list(other.getGuides()):
+            sys.exit(f"hold_trunks: {net.getName()} has no guides in the guide database")
+        for guide in other.getGuides():
+            via_layer = guide.getViaLayer()
+            new = odb.dbGuide_create(net, tech.findLayer(guide.getLayer().getName()),
+                                     tech.findLayer(via_layer.getName()) if via_layer is not None else None,
+                                     guide.getBox(), guide.isCongested())
+            if guide.isConnectedToTerm():
+                new.setIsConnectedToTerm(True)
+            if guide.isJumper():
+                new.setIsJumper(True)
+            count += 1
+    return count
 
 
 def unshadow(block):
@@ -214,6 +241,8 @@ def wire_type_of(net):
 
 
 def main():
+    if len(sys.argv) not in (4, 5):
+        sys.exit("usage: hold_trunks.py MODE IN_ODB OUT_ODB [GUIDES_ODB]")
     mode, src, dst = sys.argv[1:4]
     db = odb.dbDatabase.create()
     if odb.read_db(db, src) is None:
@@ -222,7 +251,13 @@ def main():
     if mode == "shadow":
         shadow(block)
     elif mode == "unshadow":
+        if len(sys.argv) != 5:
+            sys.exit("hold_trunks: unshadow needs GUIDES_ODB")
         unshadow(block)
+        guide_db = odb.dbDatabase.create()
+        if odb.read_db(guide_db, sys.argv[4]) is None:
+            sys.exit(f"hold_trunks: cannot read {sys.argv[4]}")
+        print(f"hold_trunks: {copy_guides(block, guide_db.getChip().getBlock())} guides of the trunk nets back")
     else:
         sys.exit(f"hold_trunks: unknown mode {mode}")
     odb.write_db(db, dst)

@@ -143,7 +143,7 @@ do-route:
 		run RUN_SCRIPT=$(ROOT)/flow/backend/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
 	test -f $(RESULTS)/5_2_route_held.odb
 	cd $(ROOT) && openroad -python -exit -no_init scripts/hold_trunks.py unshadow $(RESULTS)/5_2_route_held.odb \
-		$(RESULTS)/5_2_route.odb | tee -a $(LOGS)/5_2_route_hold.log; test $${PIPESTATUS[0]} -eq 0
+		$(RESULTS)/5_2_route.odb $(RESULTS)/5_1_grt_trunks.odb | tee -a $(LOGS)/5_2_route_hold.log; test $${PIPESTATUS[0]} -eq 0
 	cd $(ROOT) && openroad -python -exit -no_init scripts/trunk_shapes.py --same --before $(RESULTS)/5_1_grt_trunks.odb \
 		--after $(RESULTS)/5_2_route.odb | tee $(LOGS)/5_2_route_trunk_shapes.log; test $${PIPESTATUS[0]} -eq 0
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc

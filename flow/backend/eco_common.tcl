@@ -118,10 +118,21 @@ proc trunk_rules {on} {
 }
 puts "eco: [llength $trunk_nets] nets under [$trunk_rule getName]"
 
+# A net left without a wire stops the ECO: in run r24, trunk nets without
+# guides were skipped by the router and the ECO went on with 372 of them
+# open.
 proc route {} {
     trunk_rules 1
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
     trunk_rules 0
+    set open {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getITermCount] + [$net getBTermCount] < 2} continue
+        lappend open [$net getName]
+    }
+    if {[llength $open]} {
+        error "eco: [llength $open] nets have no wire after the route: [lrange $open 0 9]"
+    }
 }
 
 # Outputs whose last buffer stands far from the pin
