@@ -295,7 +295,9 @@ the clock trunk report's open state with its seven attempts.
        routed database, DRC and LVS clean, no open net; kept as the
        flow's detailed route. Open: the ECO routes every trunk net again
        (395 of 711 have new or changed pins), so the final database
-       still fails; runs/r23_trunk_hold.rst.
-     - ``scripts/clock_trunks.py`` on the routed and final databases
-       fails; ``scripts/trunk_sort.py`` sorts the pieces by what stands
+       still fails; runs/r23_trunk_hold.rst. Run r25 (the flow with
+       the held route): routed database 0, final database 3,192, with
+       SIGNOFF PASS; runs/r24_clean_checkout.rst.
+     - ``scripts/clock_trunks.py`` on the final database fails, on the
+       routed database it passes since run r25; ``scripts/trunk_sort.py`` sorts the pieces by what stands
        over the pin.

@@ -28,6 +28,9 @@ r19  e006c2e, clean clone        ECO round 2 (stop) +0.095  n/a     +0.086 (so) 
 r20  9065002, clean clone        whole sign-off     +0.095  0.00    +0.086 (so)     n/a          150 deck    0.673 mm2
 r21  f923be2, clean clone        release 1.0, PASS  +0.091  0.00    +0.082 (so)     n/a          0 deck      0.673 mm2
 r22  trials, r21 global route    detailed route     +0.171  n/a     -0.050 (so)     n/a          0 router    n/a
+r23  trial, r21 global route     detailed route     +0.232  n/a     -0.075 (so)     n/a          0 deck      n/a
+r24  0b2309b/551d48d, clean      ECO round 2 (stop) +0.238  n/a     -0.207 (flow)   n/a          n/a         n/a
+r25  5d2d3ca, r24 build folder   whole sign-off     +0.231  0.00    +0.089 (so)     n/a          0 deck      0.673 mm2
 ===  ==========================  =================  ======  ======  ==============  ===========  ==========  ==========
 
 WNS is setup at ss_100C_1v60 with the aged grade set: with ideal clocks and
@@ -40,7 +43,12 @@ session result (runs/r19_clean_checkout.rst), and at r20 and r21 from
 the whole sign-off run on the final database (runs/r20_clean_checkout.rst,
 runs/r21_release.rst), and at r22 from sign-off's timing checks on trial
 D's routed database (runs/r22_trunk_study.rst; ten trunk nets of it are
-open, so its figures are not those of a usable layout). Run r21 is the release run of release 1.0, from a
+open, so its figures are not those of a usable layout), at r23 from
+sign-off's layout and timing items on the trial's database with fill and
+GDS, before the ECO (runs/r23_trunk_hold.rst), at r24 from the ECO's
+repair round, which stopped on 372 open trunk nets, and at r25 from the
+whole sign-off run on the final database (runs/r24_clean_checkout.rst).
+Run r21 is the release run of release 1.0, from a
 clean checkout of f923be2. Run r14's are the ECO's first
 readings on the routed database, before its repairs. Overflow is the
 placer's routability estimate (tiles) at r02 and r03 and global routing's

@@ -204,5 +204,21 @@ they stand: the router keeps one layer range a session, and the ECO's
 first session runs three detailed routes (the edits' route and two
 antenna rounds) on a design that the router reads once. Run r14's trial
 (trunk nets on met3 and met4 after the signal route: 11,904 router
-violations) is the warning for the 395. This is the work left for
-release 1.1.
+violations) is the warning for the 395.
+
+A probe of that warning (single sessions written for this record, not
+committed): on run r21's final database the 395 trunk nets lost their
+wires, the 316 were held as in the flow's route, every other wire was
+encoded FIXED and lost its guides, and the 395 were routed alone on met3
+and met4 (4 threads). The router ran 3,478, 2,651, 2,486, 2,175 and 2,031
+violations in its first five iterations, about five minutes each, and
+was stopped in its sixth after 39 min: around routed signal wires that
+cannot move, the trunk nets' via stacks down to their pins do not find
+room quickly, if at all. So the ECO's trunk nets cannot simply be routed
+last. What the next attempt needs is one of: the ECO's clock edits made
+before the route (the input buffers, the root pad stages and the
+adoption run on placement estimates already; the clock balance, with its
+241 pad stages and 93 swaps, runs on extracted arrivals and would need
+the routed tree's arrivals from a first route), or an ECO route that
+frees the signal nets round each changed trunk pin. This is the work
+left for release 1.1.

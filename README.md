@@ -28,10 +28,19 @@ Of the project's own checks, reset and scan simulation, hold matrix, aged
 reports, clock report, reset paths, trunk guides and the abstract
 comparison pass; the clock trunk report fails and stays a listed miss
 (signoff/pending, doc/design_review.rst R23). The figures below and in
-doc/integration.rst come from run r21; later commits change records,
-documents, trial scripts that the flow does not run (run r22), the
-own-checks runner and the ECO's round numbering beyond round 2, which
-run r21 did not reach.
+doc/integration.rst come from run r21. Later commits change records and
+documents, the own-checks runner, the ECO's round numbering beyond round
+2, and the detailed route: since 551d48d it routes the clock trunk nets
+alone on met3 and met4 first and holds their wires through the signal
+route (run r23, runs/r23_trunk_hold.rst). Run r24 (runs/r24_clean_checkout.rst)
+is `make signoff` from a clean checkout of 551d48d; its ECO stopped on
+trunk nets that the route stage had left without guides (fixed in
+5d2d3ca). Run r25, `make signoff` continued in run r24's build folder
+at 5d2d3ca from the detailed route on, gives SIGNOFF PASS, 28 checks
+passing (setup +0.231 ns, hold +0.089 ns), with 11 of 12 own checks
+passing: the trunk report now passes on the routed database and still
+fails on the final one (3,192 deviations). Run r25 is not a release
+run; the figures below stay run r21's unless a row names run r25.
 
 ## Targets and results
 
@@ -51,7 +60,7 @@ project's own scripts on it.
 | Modes, scan and clock gating | func and shift at 20 MHz; full scan; clock gating | both modes timed; 10 chains flushed on the final netlist (6,754 flops, 1,049 shifts); 77 clock gates, copied to 1,411 at the leaves | run r21, sign-off and tests/scan |
 | Port budgets | samples 5.0, previous line 6.8, count 5.6, indices 5.0, reconstructed 6.8, AXI4-Lite 12.5, bypass 7.2 ns | constrained as specified in constraints/func.sdc (sdc and constrained checks pass); port skew 0.196 ns | run r21, sign-off |
 | Maximum transition | 0.75 ns data, 0.40 ns clock | passes: no pin over slew or capacitance at ss, tt or ff (run r17: 149 pins over at ss); the SRAMs' address and mask pins are held to the SDC's 0.75 ns, worst 0.28 ns | run r21, sign-off (electrical) |
-| Clock trunks on met3/met4 at twice minimum width | every clock net above the leaf buffers; a report that fails on any deviation | fails: 3,459 deviations on 711 trunk nets (met1 1,474, met2 1,985; median 2.52 um), all met1 and met2 pieces beside the pins; 2,516 on the routed database; every met1 and met2 guide of a trunk net is pin access; the report fails on its bad case, as it must | run r21, scripts/clock_trunks.py and scripts/trunk_guides.py |
+| Clock trunks on met3/met4 at twice minimum width | every clock net above the leaf buffers; a report that fails on any deviation | fails: 3,459 deviations on 711 trunk nets (met1 1,474, met2 1,985; median 2.52 um), all met1 and met2 pieces beside the pins; 2,516 on the routed database; every met1 and met2 guide of a trunk net is pin access; the report fails on its bad case, as it must. Run r25 (detailed route with the trunk wires held): routed database passes (0), final database fails (3,192 on 691 of 760 trunk nets), since the ECO routes every trunk net again | runs r21 and r25, scripts/clock_trunks.py and scripts/trunk_guides.py |
 | Outline | 3:2 at 45% starting utilization, fixed at RTL freeze | 2,916.4 x 1,958.4 um = 5,711,478 um2; die_area goal passes | run r21, sign-off |
 | Pin edges | samples, previous line, AXI4-Lite north; coder, count, reconstructed south; bypass in west, out east | the final database's pin table (doc/pin_table_final.txt) equals flow/pin_table.txt | run r21, flow/pin_order.py |
 | Layers | signals met1 to met4, power met4 and met5 | signals on met1 to met4, power on met4 and met5; the routing check passes | run r21, sign-off (routing) |
@@ -95,30 +104,23 @@ changes (flow/stamp.py). CI takes 8 to 18 minutes from a clean clone.
 Release 1.0 is run r21 from a clean checkout of f923be2: SIGNOFF PASS,
 28 checks passing (runs/r21_release.rst). Open or listed, with reasons:
 
-- Clock trunk report (own check, listed in signoff/pending): 3,459
-  deviations on the final database and 2,516 on the routed database,
+- Clock trunk report (own check, listed in signoff/pending): fails on
+  the final database (3,459 deviations in run r21, 3,192 in run r25),
   met1 and met2 pieces of the router's pin access beside the pins (median
-  2.52 um) where the report allows 1.5 um. Six attempts, each in the
-  pending row and review row R23: the rule alone through the full route
-  (runs r06, r11), every trunk net rerouted whole under the rule (run
-  r12), met3 and met4 only for the trunk nets after the signal route (run
-  r14's trial, 152 deviations but 11,904 router violations), the tree
-  with the gates at the leaves (run r17), and the trunk nets routed
-  first, alone (run r18's trials: none on the trunk-only route, but the
-  signal route after it ran about thirty times slower and was stopped).
-  Keeping the routed trunk wires through the ECO (runs r18 to r20) left
-  two trunk nets open and 150 met3 markers in run r20, so the ECO routes
-  every trunk net whole again. The sixth attempt (run r22,
-  runs/r22_trunk_study.rst) found that run r18's slow signal route came
-  from running it in the trunk route's session, and routed the trunk
-  nets first in a session of their own: no trial reached zero (best
-  with no open net 1,991; 423 with met1 and met2 blocked away from the
-  pins, but ten trunk nets left open; 638 with their guides kept, the
-  bypass clock's port net unconnected), so the flow is unchanged and the
-  release stays 1.0. Release 1.0 is built from f923be2; the commits after it change records, documents, trial
-  scripts, the own-checks runner (each check now runs and reports on
-  its own) and the numbering of the ECO's repair-round databases, which
-  no run so far has reached.
+  2.52 um in run r21) where the report allows 1.5 um. Seven attempts, each
+  in the pending row and review row R23. The seventh (run r23) is kept
+  for the detailed route: the router reads a regular 0.60 um wire back
+  as 0.30 um wide and lays a routed net again once markers stay on it,
+  so the trunk nets are routed alone on met3 and met4 and then held as
+  FIXED wires, with a special net of their true boxes, while every other
+  net routes. The routed database then meets the report (0 deviations on
+  run r21's global route and in run r25, 2,516 in run r21), with DRC
+  and LVS clean. The ECO still routes every trunk net whole again: 395
+  of the final 711 trunk nets have new or changed pins, and routing those
+  alone around the routed signal nets did not converge (3,478 to 2,031
+  violations in five iterations, stopped). Release 1.1 waits on an ECO
+  that keeps the held wires and routes its own trunk nets on met3 and
+  met4.
 - The release bars (`signoff run signoff/pqr.toml --release`) on run
   r21's final database give SIGNOFF PASS, 29 passed (runs/r21_release.rst,
   Release bars). Sign-off's notes that stand: 41 of 20,826 equivalence
@@ -145,10 +147,11 @@ Release 1.0 is run r21 from a clean checkout of f923be2: SIGNOFF PASS,
   pins, which sign-off does not time and the reset-path check does not
   cover), and 95 of those SRAM pins are over the run-time view's 0.10 ns
   (worst 0.28 ns).
-- make's own-checks target stops at the first failing trunk report, so
-  in `make signoff` the final database's trunk report and its bad case
-  run only by hand after it (`make -f flow/backend/Makefile trunks
-  trunks-bad`); run r21 ran them so.
+- In run r21, make's own-checks target stopped at the first failing
+  trunk report, so the final database's trunk report and its bad case
+  ran by hand after it (`make -f flow/backend/Makefile trunks
+  trunks-bad`). Since 2c525a0 `make own-checks` runs every check on its
+  own and lists each as PASS or FAIL in build/checks/own_checks.txt.
 - The level is flat, so there is no flat-timing script across levels.
 
 ## Building and testing
@@ -181,12 +184,17 @@ views and the project's own checks (reset and scan simulation, hold
 matrix, aged reports, clock report, reset paths, trunk guides, the clock
 trunk report on the routed and the final database, each with its bad
 case). A stage runs again only when the content of its inputs changes.
-Run r21's stages (runs/r21_release.rst) took 1 min for synthesis and
+The detailed route runs in two sessions: the clock trunk nets alone on
+met3 and met4, then every other net with the trunk wires held (FIXED,
+and shadowed at their true width by a special net), after which the
+trunk wires must come back shape for shape (flow/backend/Makefile,
+do-route; run r23). Run r21's stages (runs/r21_release.rst) took 1 min for synthesis and
 the floorplan each, 17 min for placement, 6 min for the tree, 20 min for
 the global route, 20 min for the detailed route, 17 min for the ECO's
 first session, 2 min for its repair round, 4 min for the final report
 and GDS and 25 min for the whole sign-off run beside the views and own
-checks: 1 h 55 min from an empty build folder. A database before the ECO can be
+checks: 1 h 55 min from an empty build folder; run r25's detailed route
+with its two sessions took 26 min. A database before the ECO can be
 judged with `signoff run signoff/pqr.toml -D stage=base/5_route --only ...`,
 and a back end in another work folder with `-D work=FOLDER`. CI from a
 clean clone of 00b0860 with an empty HOME took 18 min 31 s beside a
@@ -194,7 +202,8 @@ detailed route; CI from a clean clone of b27307f with an empty HOME and
 PATH holding only the system's directories (pytest then comes from
 Debian's packages) took 15 min 12 s beside run r19's placement, and CI
 from a clean clone of 9065002 the same way took 7 min 33 s beside run
-r20's placement.
+r20's placement, and from a clean clone of 5d2d3ca 9 min 36 s beside run
+r25's detailed route.
 
 ## Tools
 
