@@ -115,8 +115,9 @@ Release 1.0 is run r21 from a clean checkout of f923be2: SIGNOFF PASS,
   FIXED wires, with a special net of their true boxes, while every other
   net routes. The routed database then meets the report (0 deviations on
   run r21's global route and in run r25, 2,516 in run r21), with DRC
-  and LVS clean. The ECO still routes every trunk net whole again: 395
-  of the final 711 trunk nets have new or changed pins, and routing those
+  and LVS clean. The ECO still routes every trunk net whole again: in
+  run r21, 395 of the final 711 trunk nets have new or changed pins, and
+  routing those
   alone around the routed signal nets did not converge (3,478 to 2,031
   violations in five iterations, stopped). Release 1.1 waits on an ECO
   that keeps the held wires and routes its own trunk nets on met3 and
