@@ -300,12 +300,19 @@ and that close keeps the last bias.
 The count of a frame's last line is never used, and it is not counted as a
 drop wherever it falls. If it arrives before the next frame starts, it is
 accepted and the frame start releases it. Otherwise the frame start leaves
-the stripe owing it, and the stripe's first word after the start settles
-that: a word tagged ``(Ny - 1) mod 32`` of the previous frame is discarded,
-and any other word is judged by the rules above. So a coder that returns
-each stripe's words in line order causes no drop, and with Ny = 1, 33, 65
-and so on the last line's word (tag 0) is not taken for line 0's count of
-the next frame.
+the stripe owing it, with the owed tag ``t = (Ny - 1) mod 32`` of the frame
+that ended. An owing stripe accepts no word: its first word tagged t is
+discarded without being counted and ends the owing, and every other word is
+dropped and counted. So when the coder returns each stripe's words in line
+order, no word of the previous frame is taken for a count of the next, however
+late it comes, and a coder that also returns each count before its stripe's
+next close causes no drop.
+
+If the last line's word never comes, the stripe owes until the new frame's
+own word of line t, which it discards as the owed one. The words of lines 0
+to t - 1 are dropped, and the closes of lines 1 to t + 1 keep the last bias
+and set COUNT_MISSING. A stripe whose frame ends before line t owes until the
+next frame start, which sets the owing again from that frame's last line.
 
 After a core reset the tags restart at
 0, so a word of the cut frame whose line number is a multiple of 32 would

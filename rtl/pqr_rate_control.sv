@@ -178,13 +178,14 @@ module pqr_rate_control (
     end
   end
 
-  // The count of the previous frame's last line may come after the new frame
-  // has started, and its tag can equal line 0's. So a frame start leaves each
-  // stripe owing it unless it has come, and the stripe's first word after the
-  // start settles that: with the owed tag it is discarded and not counted.
+  // The counts of the previous frame's last lines may come after the new
+  // frame has started, and their tags can equal the new frame's. So a frame
+  // start leaves each stripe owing the last line's count unless it has come.
+  // An owing stripe accepts no word: the word with the owed tag is discarded
+  // uncounted and ends the owing, and any other word is dropped.
   assign stale    = word_valid && word_stripe_legal && owed[word_stripe] && word_tag == owed_tag;
   assign accept   = word_valid && !closed && word_stripe_legal && word_tag == tag_after_close && !held_after_close
-                 && !stale;
+                 && !owed[word_stripe];
   assign drop     = word_valid && !accept && !stale;
   assign new_bias = $signed({1'b0, word_count}) - $signed({6'b0, estimate_after_close});
 
@@ -197,7 +198,7 @@ module pqr_rate_control (
   for (genvar s = 0; s < STRIPES; s++) begin : g_stripe
     logic                      close_here;
     logic                      accept_here;
-    logic                      word_here;
+    logic                      stale_here;
     logic                      bias_clk;
     logic                      estimate_clk;
     logic [BIAS_WIDTH-1:0]     stripe_bias;
@@ -205,7 +206,7 @@ module pqr_rate_control (
 
     assign close_here  = close_valid && close_stripe == 3'(s);
     assign accept_here = accept && word_stripe == 3'(s);
-    assign word_here   = word_valid && word_stripe == 3'(s);
+    assign stale_here  = stale && word_stripe == 3'(s);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -225,7 +226,7 @@ module pqr_rate_control (
         end
         if (accept_here) held[s] <= 1'b1;
         else if (close_here) held[s] <= 1'b0;
-        if (word_here) owed[s] <= 1'b0;
+        if (stale_here) owed[s] <= 1'b0;
       end
     end
 
