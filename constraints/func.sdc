@@ -54,8 +54,9 @@ set core_clock [at_mean_arrival clk]
 # Shift mode times scan_en's setup against 25 ns of a 50 ns period, with no
 # exception. The 12.5 ns period here has no room for that budget, so the flow
 # checks only the port's hold, which is the same at any period, and repairs
-# it. The net is then buffered for slew alone, as a chain that misses shift
-# mode's setup by 3.3 ns at ss (run r28).
+# it. The placement builds the net as a tree (flow/scan_enable_tree.tcl),
+# since repair_design alone makes a chain that missed shift mode's setup by
+# 3.3 ns at ss (run r28).
 if {$sdc_mode eq "flow"} {
     set_input_delay {*}$core_clock 0.0 [get_ports scan_en]
     set_false_path -setup -from [get_ports scan_en]

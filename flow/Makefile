@@ -53,7 +53,12 @@ stage = $(if $(call kept,$1),$(call keep,$1),$(call run,$1))
 PDK = $(or $(PDK_ROOT),/opt/pdk)/sky130A
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 KIT = $(ROOT)/build/flow/kit
-CONFIG = $(ROOT)/flow/config.mk $(ROOT)/flow/backend.mk $(ROOT)/flow/design_files.py $(PQR_DESIGN)
+# The stages read design.json without its bench, so a new bench run leaves
+# the layout as it is.
+DESIGN_FLOW = $(WORK)/design_flow.json
+$(shell mkdir -p $(WORK) && $(PYTHON) $(ROOT)/flow/design_files.py flow $(PQR_DESIGN) > $(DESIGN_FLOW).$$$$ \
+	&& mv -f $(DESIGN_FLOW).$$$$ $(DESIGN_FLOW))
+CONFIG = $(ROOT)/flow/config.mk $(ROOT)/flow/backend.mk $(ROOT)/flow/design_files.py $(DESIGN_FLOW)
 RTL = $(shell $(PYTHON) $(ROOT)/flow/design_files.py files $(PQR_DESIGN)) \
 	$(shell $(PYTHON) $(ROOT)/flow/design_files.py inc $(PQR_DESIGN))
 SDC = $(ROOT)/constraints/func.sdc $(ROOT)/constraints/grade_set.tcl /opt/signoff/sdc.tcl
@@ -111,7 +116,7 @@ do-floorplan:
 
 # placement
 placement_sources = $(floorplan_sources) \
-	$(addprefix $(ROOT)/flow/,keep_pins.tcl pre_global_place.tcl pad_ties.tcl post_detail_place.tcl)
+	$(addprefix $(ROOT)/flow/,keep_pins.tcl pre_global_place.tcl scan_enable_tree.tcl pad_ties.tcl post_detail_place.tcl)
 placement_inputs = $(placement_sources) $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(PLAN)
 placement_results = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc
 placement_settings = $(floorplan_settings)

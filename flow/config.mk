@@ -62,6 +62,7 @@ export MIN_CLK_ROUTING_LAYER = met3
 export PLACE_DENSITY = 0.55
 export PRE_IO_PLACEMENT_TCL = $(PQR_ROOT)/flow/keep_pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(PQR_ROOT)/flow/pre_global_place.tcl
+export PRE_RESIZE_TCL = $(PQR_ROOT)/flow/scan_enable_tree.tcl
 export PRE_DETAIL_PLACE_TCL = $(PQR_ROOT)/flow/pad_ties.tcl
 export POST_DETAIL_PLACE_TCL = $(PQR_ROOT)/flow/post_detail_place.tcl
 export PRE_CTS_TCL = $(PQR_ROOT)/flow/pad_ties.tcl

@@ -132,21 +132,9 @@ buffer_stuck_nets
 # setup by 0.563 ns in the reset-path check.
 set ::sta_preset_clear_arcs_enabled 1
 repair -setup -setup_margin 0.0 -skip_buffer_removal
-repair -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold $::env(HOLD_SLACK_MARGIN)
 repair -setup -setup_margin 0.0 -skip_buffer_removal
-
-# Stubborn hold endpoints take a delay cell of their own. repair_timing
-# leaves removal checks alone, so a clear pin that the reset tree reaches
-# too soon after the clock edge gets one too; recovery has ns to spare.
-set stubborn 0
-foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0.0] {
-    set pin [$path pin]
-    if {![regexp {/(D|SCD|SCE|DE|RESET_B|SET_B)$} [get_full_name $pin]]} continue
-    insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins $pin \
-        -buffer_name eco_hold_$stubborn -net_name eco_hold_net_$stubborn
-    incr stubborn
-}
-puts "eco: $stubborn delay cells on stubborn hold endpoints"
+puts "eco: [stubborn_hold] delay cells on stubborn hold endpoints"
 
 puts "eco: [adopt_trunk_nets] trunk nets without the rule take it"
 puts "eco: [reroute_trunk_nets] trunk nets to reroute whole"

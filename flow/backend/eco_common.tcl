@@ -196,6 +196,81 @@ proc repair {args} {
     }
 }
 
+# Reset trees
+# The nets from each reset synchronizer's second stage, through its test
+# mux and the buffers after it, to the clear and set pins.
+proc reset_tree_nets {} {
+    set nets {}
+    foreach synchronizer {u_rst_core u_rst_lite u_rst_bypass} {
+        set stage [lsearch -inline -glob [lmap inst [$::block getInsts] {$inst getName}] "$synchronizer/second_stage*"]
+        if {$stage eq ""} { error "eco: no second stage in $synchronizer" }
+        set pending [list [[[$::block findInst $stage] findITerm Q] getNet]]
+        while {[llength $pending]} {
+            set net [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            if {[dict exists $nets [$net getName]]} continue
+            dict set nets [$net getName] $net
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isSequential]} continue
+                set inside [string match "$synchronizer/*" [$inst getName]]
+                if {!$inside && ![regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)} [[$inst getMaster] getName]]} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+                }
+            }
+        }
+    }
+    return [dict values $nets]
+}
+
+# Hold repair with the reset trees held. repair_timing mends a removal miss
+# with a delay cell on the tree's trunk, which every reset-assertion path
+# through a clear arc then carries (run r28: 1.3 ns at ss on the trunks of
+# u_rst_core and u_rst_lite put the reset-path check 1.27 ns short), so the
+# clear pins that still miss removal take a delay of their own below.
+proc repair_hold {margin} {
+    set nets [reset_tree_nets]
+    foreach net $nets { $net setDoNotTouch 1 }
+    repair -hold -hold_margin $margin
+    foreach net $nets { $net setDoNotTouch 0 }
+    puts "eco: hold repaired with [llength $nets] reset tree nets held"
+}
+
+# Stubborn hold endpoints take a delay cell of their own. A clear or set
+# pin takes the smallest of the delay steps that meets removal, since its
+# delay lies on every reset-assertion path through that register.
+proc stubborn_hold {} {
+    set stubborn 0
+    # Path ends do not outlive the next search, but their pins do.
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0.0] {
+        dict set pins [get_full_name [$path pin]] [$path pin]
+    }
+    dict for {name pin} $pins {
+        if {![regexp {/(D|SCD|SCE|DE|RESET_B|SET_B)$} $name]} continue
+        if {[regexp {/(RESET_B|SET_B)$} $name]} {
+            set steps {sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1}
+        } else {
+            set steps {sky130_fd_sc_hd__dlygate4sd3_1}
+        }
+        set made [insert_buffer -buffer_cell [lindex $steps 0] -load_pins $pin \
+            -buffer_name eco_hold_$::stubborn_count -net_name eco_hold_net_$::stubborn_count]
+        incr ::stubborn_count
+        incr stubborn
+        foreach cell [lrange $steps 1 end] {
+            set slack [[lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
+            if {[sta::time_sta_ui $slack] >= 0.0} break
+            replace_cell $made [get_lib_cells $cell]
+        }
+        set slack [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -to $pin] 0] slack]]
+        puts [format "eco: %s takes %s, %.3f ns" $name [[[sta::sta_to_db_inst $made] getMaster] getName] $slack]
+    }
+    return $stubborn
+}
+set ::stubborn_count 0
+
 # Legalizes the changed cells with every other cell held, reroutes the
 # nets of the changed cells whole, and routes.
 proc legalize_and_route {label {padding 1}} {

@@ -203,7 +203,7 @@ if {$misses} {
 }
 if {$timing} {
     repair -setup -setup_margin $setup_margin -skip_buffer_removal
-    repair -hold -hold_margin $hold_margin
+    repair_hold $hold_margin
     repair -setup -setup_margin $setup_margin -skip_buffer_removal
     # repair_design reads the global routes, and a net that a hold buffer
     # has just split has none for its new pins until the reroute below
@@ -217,18 +217,8 @@ if {$timing} {
 report_worst_slack -max
 report_worst_slack -min
 
-# Stubborn hold endpoints take a delay cell of their own. repair_timing
-# leaves removal checks alone, so a clear pin that the reset tree reaches
-# too soon after the clock edge gets one too; recovery has ns to spare.
-set stubborn 0
-foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0.0] {
-    set pin [$path pin]
-    if {![regexp {/(D|SCD|SCE|DE|RESET_B|SET_B)$} [get_full_name $pin]]} continue
-    insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins $pin \
-        -buffer_name eco_hold_$stubborn -net_name eco_hold_net_$stubborn
-    incr stubborn
-}
-puts "eco: $stubborn delay cells on stubborn hold endpoints"
+set ::stubborn_count [expr {$round * 1000}]
+puts "eco: [stubborn_hold] delay cells on stubborn hold endpoints"
 
 # Trunk nets that the changes made, or that lost a repeater, take the rule,
 # and every trunk net is routed whole (reroute_trunk_nets gives the cause).
