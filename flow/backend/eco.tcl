@@ -134,7 +134,7 @@ set ::sta_preset_clear_arcs_enabled 1
 repair -setup -setup_margin 0.0 -skip_buffer_removal
 repair_hold $::env(HOLD_SLACK_MARGIN)
 repair -setup -setup_margin 0.0 -skip_buffer_removal
-puts "eco: [stubborn_hold] delay cells on stubborn hold endpoints"
+puts "eco: [stubborn_hold $::env(HOLD_SLACK_MARGIN)] delay cells on stubborn hold endpoints"
 
 puts "eco: [adopt_trunk_nets] trunk nets without the rule take it"
 puts "eco: [reroute_trunk_nets] trunk nets to reroute whole"

@@ -239,21 +239,26 @@ proc repair_hold {margin} {
 }
 
 # Stubborn hold endpoints take a delay cell of their own. A clear or set
-# pin takes the smallest of the delay steps that meets removal, since its
-# delay lies on every reset-assertion path through that register.
-proc stubborn_hold {} {
+# pin, which the held reset trees leave to this step, takes the smallest of
+# the delay steps that meets removal with the hold margin, since its delay
+# lies on every reset-assertion path through that register.
+proc stubborn_hold {margin} {
     set stubborn 0
     # Path ends do not outlive the next search, but their pins do.
     set pins {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0.0] {
-        dict set pins [get_full_name [$path pin]] [$path pin]
+    foreach path [find_timing_paths -path_delay min -group_path_count 400 -slack_max $margin] {
+        set name [get_full_name [$path pin]]
+        set clear [regexp {/(RESET_B|SET_B)$} $name]
+        if {$clear || [sta::time_sta_ui [$path slack]] < 0.0} { dict set pins $name [$path pin] }
     }
     dict for {name pin} $pins {
         if {![regexp {/(D|SCD|SCE|DE|RESET_B|SET_B)$} $name]} continue
         if {[regexp {/(RESET_B|SET_B)$} $name]} {
             set steps {sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1}
+            set target $margin
         } else {
             set steps {sky130_fd_sc_hd__dlygate4sd3_1}
+            set target 0.0
         }
         set made [insert_buffer -buffer_cell [lindex $steps 0] -load_pins $pin \
             -buffer_name eco_hold_$::stubborn_count -net_name eco_hold_net_$::stubborn_count]
@@ -261,7 +266,7 @@ proc stubborn_hold {} {
         incr stubborn
         foreach cell [lrange $steps 1 end] {
             set slack [[lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
-            if {[sta::time_sta_ui $slack] >= 0.0} break
+            if {[sta::time_sta_ui $slack] >= $target} break
             replace_cell $made [get_lib_cells $cell]
         }
         set slack [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -to $pin] 0] slack]]

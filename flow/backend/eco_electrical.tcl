@@ -218,7 +218,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 set ::stubborn_count [expr {$round * 1000}]
-puts "eco: [stubborn_hold] delay cells on stubborn hold endpoints"
+puts "eco: [stubborn_hold $hold_margin] delay cells on stubborn hold endpoints"
 
 # Trunk nets that the changes made, or that lost a repeater, take the rule,
 # and every trunk net is routed whole (reroute_trunk_nets gives the cause).
