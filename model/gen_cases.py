@@ -7,7 +7,7 @@ import os
 import sys
 import tempfile
 
-from pqr_model import EARLY, LATE, NEVER, STRIPES, WRONG_TAG, Config, exact_coder, run_frame
+from pqr_model import COUNT_MASK, EARLY, LATE, NEVER, STRIPES, WRONG_TAG, Config, exact_coder, run_frame
 from scene import make_scene, stream_order
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -43,6 +43,14 @@ def open_loop_coder(y, s, estimate):
 def zero_coder(y, s, estimate):
     """Every count returns early and reads 0."""
     return EARLY, 0
+
+
+def late_coder(ny):
+    """Every count comes back too late to be used and reads 0, except the
+    last line's, which reads all-ones."""
+    def coder(y, s, estimate):
+        return LATE, COUNT_MASK if y == ny - 1 else 0
+    return coder
 
 
 def stripe0_line1_missing_coder(y, s, estimate):
@@ -98,6 +106,13 @@ CASE_LIST = [
     # The last line of 33 carries tag 0, as line 0 does. Counts of 0 step
     # every stripe down from 8, to 7 at line 1 and 6 at line 2.
     ("zero_counts", Config(8, 4, 33, 3, 13, -1, 3, 6, 8, True, 100),
+     dict(seed=17), zero_coder),
+    # The scene of zero_counts with every count dropped as late, so every
+    # close keeps a bias of 0. The all-ones count of line 32 is never used.
+    ("late_counts", Config(8, 4, 33, 3, 13, -1, 3, 6, 8, True, 100),
+     dict(seed=17), late_coder(33)),
+    # Counts of 0 over 34 lines, so the last line carries tag 1.
+    ("zero_counts_ny34", Config(8, 4, 34, 3, 13, -1, 3, 6, 8, True, 100),
      dict(seed=17), zero_coder),
     # The close of line 2 finds no count and sets COUNT_MISSING bit 0, once.
     ("missing_count", Config(8, 4, 4, 3, 13, -1, 3, 6, 2, True, 60),
