@@ -261,14 +261,26 @@ module pqr_tb;
   int held_sent = 0, held_before_close_take = 0;
   longint held_after_start_min = 0, held_after_start_max = 0, held_after_close_take_max = 0;
 
-  // Carried counts (test=count_frames): the early counts of the last line of a frame marked in
-  // frame_carry are not returned at the line's end but with the next frame's index word of the same
-  // stripe CARRY_LEAD places before the end of its line 0. They reach the block after that line's
-  // close and ahead of its own count.
+  // Carried counts (test=count_frames, test=late_last_lines): the early counts of the last
+  // frame_carry lines of a frame are not returned at the line's end but with the next frame's index
+  // word of the same stripe CARRY_LEAD places before the end of its line 0, in line order. They reach
+  // the block after that line's close and ahead of its own count.
   localparam int CARRY_LEAD = 2;
-  bit frame_carry [FRAMES_MAX];
+  int frame_carry [FRAMES_MAX];
   int carry_frame [6] = '{default: -1};
   int carried_sent = 0;
+
+  // Lagging coder (test=late_coder): every count word of a frame with frame_lag above 0 is returned,
+  // whatever its class, with the index word frame_lag words after the last one of its line. Words
+  // still lagging at the last index word of the last such frame follow it in line order.
+  typedef struct {
+    int due;
+    int frame;
+    int line;
+    int stripe;
+  } lagged_count_t;
+  int frame_lag [FRAMES_MAX];
+  lagged_count_t lagged [$];
 
   // Entry timing (test=count_delay): with the sinks always ready the pipeline never stalls, and a
   // sample waits at the entry only for itself or its previous-line beat, since its line's decision is
@@ -425,10 +437,15 @@ module pqr_tb;
     fail("coder model queue is full");
   endfunction
 
-  function automatic void schedule_count(int frame, int line, int stripe, bit early);
+  function automatic void schedule_count(int frame, int line, int stripe, bit early, int after = 0);
     logic [31:0] record = count_entry[frame_count_base[frame] + line * 6 + stripe];
     logic [4:0] tag = record[31:30] == 2'd3 ? 5'((line + 16) % 32) : 5'(line % 32);
-    schedule_word(frame, {3'(stripe), tag, record[23:0]}, early ? 1 + pick(4) : 1 + pick(12), early, 0);
+    schedule_word(frame, {3'(stripe), tag, record[23:0]}, after + (early ? 1 + pick(4) : 1 + pick(12)), early, 0);
+  endfunction
+
+  function automatic void schedule_lagged(lagged_count_t entry, int delay);
+    logic [31:0] record = count_entry[frame_count_base[entry.frame] + entry.line * 6 + entry.stripe];
+    schedule_word(entry.frame, {3'(entry.stripe), 5'(entry.line % 32), record[23:0]}, delay, 0, 0);
   endfunction
 
   // Delivery classes: 0 early, 1 late, 2 never, 3 wrong tag
@@ -439,10 +456,21 @@ module pqr_tb;
     int stripe = number % 6;
     int line = number / 6 / line_length;
     int place = number / 6 % line_length;
+    int carried;
     logic [1:0] class_now;
+
+    // Lagging frames
+    while (lagged.size() > 0 && lagged[0].due <= word_number) schedule_lagged(lagged.pop_front(), 1);
+    if (frame_lag[frame] > 0) begin
+      if (place == line_length - 1) lagged.push_back('{word_number + frame_lag[frame], frame, line, stripe});
+      if (number == frame_samples[frame] - 1 && (frame + 1 == frame_total || frame_lag[frame + 1] == 0))
+        for (int order = 1; lagged.size() > 0; order++) schedule_lagged(lagged.pop_front(), order);
+      return;
+    end
+
     if (place == line_length - 1) begin
       class_now = count_entry[frame_count_base[frame] + line * 6 + stripe][31:30];
-      if (class_now == 2'd0 && frame_carry[frame] && line == frame_ny[frame] - 1) begin
+      if (class_now == 2'd0 && frame_carry[frame] > 0 && line >= frame_ny[frame] - frame_carry[frame]) begin
         carry_frame[stripe] = frame;
       end else if (class_now == 2'd0 && count_hold_low >= 0 && line < frame_ny[frame] - 1) begin
         hold_line[stripe] = line;
@@ -462,9 +490,13 @@ module pqr_tb;
     if (line == 0 && place == line_length - 1 - CARRY_LEAD && carry_frame[stripe] >= 0) begin
       if (close_sample_line[stripe] != 0 || cycle < close_sample_taken[stripe] + CLOSE_DELAY)
         fail($sformatf("bench: count of stripe %0d carried into line 0 before that line closed", stripe));
-      schedule_count(carry_frame[stripe], frame_ny[carry_frame[stripe]] - 1, stripe, 1);
+      // Carried word k waits 4k + 1 to 4k + 4 cycles, so the words keep their line order
+      carried = carry_frame[stripe];
+      for (int late = 0; late < frame_carry[carried]; late++) begin
+        schedule_count(carried, frame_ny[carried] - frame_carry[carried] + late, stripe, 1, 4 * late);
+        carried_sent++;
+      end
       carry_frame[stripe] = -1;
-      carried_sent++;
     end
     if (place == 0 && line >= 2 && count_entry[frame_count_base[frame] + (line - 2) * 6 + stripe][31:30] == 2'd1)
       schedule_count(frame, line - 2, stripe, 0);
@@ -579,6 +611,14 @@ module pqr_tb;
     else errors++;
   endfunction
 
+  // Limit field of the first index word of lines 0 to 2 of each stripe, -1 until it leaves
+  int seen_limit [FRAMES_MAX][3][6];
+
+  function automatic void note_limit(int frame, int number, logic [4:0] limit);
+    int line_length = frame_ns[frame] * frame_nz[frame];
+    if (number / 6 % line_length == 0 && number / 6 / line_length < 3) seen_limit[frame][number / 6 / line_length][number % 6] = int'(limit);
+  endfunction
+
   // Sink ready patterns
   int ready_gap [2] = '{0, 0};
   int gap_left [2] = '{0, 0};
@@ -635,6 +675,7 @@ module pqr_tb;
           if ((index_seen & mask) != (expected[25:0] & mask))
             index_mismatch(frame, index_head - frame_index_base[frame], expected[25:0], index_seen);
           index_compared++;
+          note_limit(frame, index_head - frame_index_base[frame], index_seen[23:19]);
           if (check_entry) check_entry_time(frame, index_head - frame_index_base[frame]);
           coder_index_event(index_head);
           index_head++;
@@ -1157,6 +1198,9 @@ module pqr_tb;
   function automatic void clear_frame(int frame, logic [25:0] index_mask);
     frame_full_rate[frame] = 0;
     frame_carry[frame] = 0;
+    frame_lag[frame] = 0;
+    for (int line = 0; line < 3; line++)
+      for (int stripe = 0; stripe < 6; stripe++) seen_limit[frame][line][stripe] = -1;
     frame_index_mask[frame] = index_mask;
     frame_first_index[frame] = 0;
     frame_input_waits[frame] = 0;
