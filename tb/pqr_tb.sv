@@ -2611,6 +2611,150 @@ module pqr_tb;
       fail($sformatf("bench: %0d carried counts returned, expected 12", carried_sent - carried_before));
   endtask
 
+  // Limits of lines 1 and 2 of every stripe against the model
+  function automatic string check_early_limits(int frame, string what);
+    int expected;
+    string text = "";
+    for (int line = 1; line < 3; line++) begin
+      if (line > 1) text = {text, ", "};
+      text = {text, $sformatf("line %0d m", line)};
+      for (int stripe = 0; stripe < 6; stripe++) begin
+        expected = int'(index_expect[frame_index_base[frame] + 6 * line * frame_ns[frame] * frame_nz[frame] + stripe][23:19]);
+        if (seen_limit[frame][line][stripe] != expected)
+          fail($sformatf("%s: line %0d of stripe %0d carries m = %0d, the model gives %0d", what, line, stripe,
+                         seen_limit[frame][line][stripe], expected));
+        text = {text, $sformatf(" %0d", seen_limit[frame][line][stripe])};
+      end
+    end
+    return text;
+  endfunction
+
+  // Clear COUNT_MISSING early in line 0 of a frame, after the closes of the frame before
+  task automatic clear_missing_in_line0(input int frame, input string what, output logic [5:0] earlier);
+    logic [31:0] data;
+    int line_length = frame_ns[frame] * frame_nz[frame];
+    wait_samples(frame, 6 * frame_nz[frame]);
+    read_register(REG_STATUS, data);
+    earlier = data[13:8];
+    write_register(REG_STATUS, 32'h0000_3F00);
+    if (source_head > frame_source_first[frame] + 6 * (2 * line_length - CLOSE_LEAD - 1))
+      fail($sformatf("bench: %s: COUNT_MISSING cleared after line 1 started to close", what));
+  endtask
+
+  // COUNT_MISSING between the closes of lines 1 and 2 of a frame
+  task automatic read_missing_after_line1(input int frame, input string what, output logic [5:0] missing);
+    logic [31:0] data;
+    int line_length = frame_ns[frame] * frame_nz[frame];
+    int last_close = frame_source_first[frame] + 6 * (2 * line_length - CLOSE_LEAD - 1) + 5;
+    int next_close = frame_source_first[frame] + 6 * (3 * line_length - CLOSE_LEAD - 1);
+    while (source_head <= last_close) @(posedge clk);
+    while (cycle <= sample_port_cycle[last_close] + CLOSE_DELAY) @(posedge clk);
+    read_register(REG_STATUS, data);
+    missing = data[13:8];
+    if (source_head > next_close && cycle >= sample_port_cycle[next_close] + CLOSE_DELAY)
+      fail($sformatf("bench: %s: COUNT_MISSING read after line 2 closed", what));
+  endtask
+
+  // Count words one and a half lines late, over three 33-line frames back to back. Every count misses
+  // the close that would use it, and the all-ones count of line 32 (tag 0) reaches the next frame after
+  // its line-0 close, where taken as the line-0 count it would raise line 2 to m = 8.
+  task automatic test_late_coder();
+    string what = "three frames with the coder a line and a half late";
+    int frames [3];
+    counters_t baseline;
+    logic [5:0] earlier, missing;
+    int drops;
+    string text;
+    set_stalls(0, 0, 0, 0, 1);
+    dma_latency = 8;
+    foreach (frames[order]) begin
+      load_case("late_counts", frames[order]);
+      if (frames[order] < 0) return;
+      // One and a half lines of the frame, 1.5 * 6 * Ns * Nz index words
+      frame_lag[frames[order]] = 9 * frame_ns[frames[order]] * frame_nz[frames[order]];
+      frame_full_rate[frames[order]] = 1;
+    end
+    configure(frames[0], 1);
+    write_register(REG_STATUS, 32'h0000_3F00);
+    read_counters(baseline);
+    foreach (frames[order]) start_frame(frames[order]);
+
+    for (int order = 1; order < 3; order++) begin
+      clear_missing_in_line0(frames[order], what, earlier);
+      read_missing_after_line1(frames[order], what, missing);
+      if (missing != 6'h3F)
+        fail($sformatf("%s: the line-1 close of frame %0d leaves COUNT_MISSING %b, expected 111111", what, order + 1, missing));
+    end
+    wait_frame(frames[2]);
+
+    foreach (frames[order]) begin
+      frame_summary(frames[order]);
+      if (order > 0 && frame_first_taken[frames[order]] != frame_last_taken[frames[order - 1]] + 1)
+        fail($sformatf("%s: frame %0d started %0d cycles after the last sample of the frame before, expected 1", what, order + 1,
+                       frame_first_taken[frames[order]] - frame_last_taken[frames[order - 1]]));
+      if (frame_counts_sent[frames[order]] != 6 * frame_ny[frames[order]])
+        fail($sformatf("bench: %s: %0d count words of frame %0d returned, expected %0d", what, frame_counts_sent[frames[order]],
+                       order + 1, 6 * frame_ny[frames[order]]));
+      text = check_early_limits(frames[order], $sformatf("%s, frame %0d", what, order + 1));
+      report("late coder", $sformatf("frame %0d: %s", order + 1, text));
+    end
+    // Each stripe drops its words of lines 0 to 31, as the model counts late words: line 31's while the
+    // next frame owes tag 0, or after the last frame as a wrong tag. Line 32's is the owed word, or is
+    // held after the last frame.
+    drops = baseline.drops + 3 * int'(frame_config[frames[0]][8]);
+    check_after(what, drops, drops, baseline.sof, baseline.frames + 3, int'(frame_config[frames[0]][9]), frame_config[frames[2]][10]);
+    report("late coder", $sformatf("line-1 closes of frames 2 and 3 set COUNT_MISSING, COUNT_DROPS up by %0d", drops - baseline.drops));
+  endtask
+
+  // The all-ones count of line 32 (tag 0) and the count of line 33 (tag 1) of a 34-line frame reach the
+  // next frame after its line-0 close and ahead of its own line-0 count. The stripe owes tag 1, so the
+  // line-1 close must use the new frame's own count of 0, which steps line 2 down as in the first frame.
+  task automatic test_late_last_lines();
+    string what = "34-line frames with the last two counts late";
+    int first, second, drops;
+    int carried_before = carried_sent;
+    counters_t baseline;
+    logic [5:0] earlier;
+    string text;
+    set_stalls(0, 0, 0, 0, 1);
+    dma_latency = 8;
+    load_case("zero_counts_ny34", first);
+    load_case("zero_counts_ny34", second);
+    if (first < 0 || second < 0) return;
+    for (int stripe = 0; stripe < 6; stripe++)
+      count_entry[frame_count_base[first] + (frame_ny[first] - 2) * 6 + stripe] = 32'h00FF_FFFF;
+    frame_carry[first] = 2;
+    frame_full_rate[first] = 1;
+    frame_full_rate[second] = 1;
+    configure(first, 1);
+    write_register(REG_STATUS, 32'h0000_3F00);
+    read_counters(baseline);
+    start_frame(first);
+    start_frame(second);
+
+    // The first frame's last close finds no count
+    clear_missing_in_line0(second, what, earlier);
+    if (earlier != 6'h3F) fail($sformatf("%s: COUNT_MISSING reads %b after the first frame's last close, expected 111111", what, earlier));
+    wait_frame(second);
+
+    frame_summary(first);
+    frame_summary(second);
+    if (frame_first_taken[second] != frame_last_taken[first] + 1)
+      fail($sformatf("%s: the second frame started %0d cycles after the first frame's last sample, expected 1", what,
+                     frame_first_taken[second] - frame_last_taken[first]));
+    if (carried_sent - carried_before != 12)
+      fail($sformatf("bench: %s: %0d carried counts returned, expected 12", what, carried_sent - carried_before));
+    text = check_early_limits(first, {what, ", frame 1"});
+    report("late lines", $sformatf("frame 1: %s", text));
+    text = check_early_limits(second, {what, ", frame 2"});
+    report("late lines", $sformatf("frame 2: %s", text));
+
+    // Every carried word but the one with the owed tag is dropped
+    drops = baseline.drops + 6 * (frame_carry[first] - 1);
+    check_after(what, drops, drops, baseline.sof, baseline.frames + 2, 0, frame_config[second][10]);
+    report("late lines", $sformatf("COUNT_DROPS up by %0d, COUNT_MISSING clear after the second frame", drops - baseline.drops));
+  endtask
+
   // Main sequence
   initial begin : main
     string test = "workload";
@@ -2646,6 +2790,8 @@ module pqr_tb;
       "count_delay": test_count_delay();
       "count_frames": test_count_frames();
       "missing_clear": test_missing_clear();
+      "late_coder": test_late_coder();
+      "late_last_lines": test_late_last_lines();
       default: fail({"unknown test ", names[number]});
     endcase
     repeat (20) @(posedge clk);
