@@ -261,14 +261,26 @@ module pqr_tb;
   int held_sent = 0, held_before_close_take = 0;
   longint held_after_start_min = 0, held_after_start_max = 0, held_after_close_take_max = 0;
 
-  // Carried counts (test=count_frames): the early counts of the last line of a frame marked in
-  // frame_carry are not returned at the line's end but with the next frame's index word of the same
-  // stripe CARRY_LEAD places before the end of its line 0. They reach the block after that line's
-  // close and ahead of its own count.
+  // Carried counts (test=count_frames, test=late_last_lines): the early counts of the last
+  // frame_carry lines of a frame are not returned at the line's end but with the next frame's index
+  // word of the same stripe CARRY_LEAD places before the end of its line 0, in line order. They reach
+  // the block after that line's close and ahead of its own count.
   localparam int CARRY_LEAD = 2;
-  bit frame_carry [FRAMES_MAX];
+  int frame_carry [FRAMES_MAX];
   int carry_frame [6] = '{default: -1};
   int carried_sent = 0;
+
+  // Lagging coder (test=late_coder): every count word of a frame with frame_lag above 0 is returned,
+  // whatever its class, with the index word frame_lag words after the last one of its line. Words
+  // still lagging at the last index word of the last such frame follow it in line order.
+  typedef struct {
+    int due;
+    int frame;
+    int line;
+    int stripe;
+  } lagged_count_t;
+  int frame_lag [FRAMES_MAX];
+  lagged_count_t lagged [$];
 
   // Entry timing (test=count_delay): with the sinks always ready the pipeline never stalls, and a
   // sample waits at the entry only for itself or its previous-line beat, since its line's decision is
@@ -425,10 +437,15 @@ module pqr_tb;
     fail("coder model queue is full");
   endfunction
 
-  function automatic void schedule_count(int frame, int line, int stripe, bit early);
+  function automatic void schedule_count(int frame, int line, int stripe, bit early, int after = 0);
     logic [31:0] record = count_entry[frame_count_base[frame] + line * 6 + stripe];
     logic [4:0] tag = record[31:30] == 2'd3 ? 5'((line + 16) % 32) : 5'(line % 32);
-    schedule_word(frame, {3'(stripe), tag, record[23:0]}, early ? 1 + pick(4) : 1 + pick(12), early, 0);
+    schedule_word(frame, {3'(stripe), tag, record[23:0]}, after + (early ? 1 + pick(4) : 1 + pick(12)), early, 0);
+  endfunction
+
+  function automatic void schedule_lagged(lagged_count_t entry, int delay);
+    logic [31:0] record = count_entry[frame_count_base[entry.frame] + entry.line * 6 + entry.stripe];
+    schedule_word(entry.frame, {3'(entry.stripe), 5'(entry.line % 32), record[23:0]}, delay, 0, 0);
   endfunction
 
   // Delivery classes: 0 early, 1 late, 2 never, 3 wrong tag
@@ -439,10 +456,21 @@ module pqr_tb;
     int stripe = number % 6;
     int line = number / 6 / line_length;
     int place = number / 6 % line_length;
+    int carried;
     logic [1:0] class_now;
+
+    // Lagging frames
+    while (lagged.size() > 0 && lagged[0].due <= word_number) schedule_lagged(lagged.pop_front(), 1);
+    if (frame_lag[frame] > 0) begin
+      if (place == line_length - 1) lagged.push_back('{word_number + frame_lag[frame], frame, line, stripe});
+      if (number == frame_samples[frame] - 1 && (frame + 1 == frame_total || frame_lag[frame + 1] == 0))
+        for (int order = 1; lagged.size() > 0; order++) schedule_lagged(lagged.pop_front(), order);
+      return;
+    end
+
     if (place == line_length - 1) begin
       class_now = count_entry[frame_count_base[frame] + line * 6 + stripe][31:30];
-      if (class_now == 2'd0 && frame_carry[frame] && line == frame_ny[frame] - 1) begin
+      if (class_now == 2'd0 && frame_carry[frame] > 0 && line >= frame_ny[frame] - frame_carry[frame]) begin
         carry_frame[stripe] = frame;
       end else if (class_now == 2'd0 && count_hold_low >= 0 && line < frame_ny[frame] - 1) begin
         hold_line[stripe] = line;
@@ -462,9 +490,13 @@ module pqr_tb;
     if (line == 0 && place == line_length - 1 - CARRY_LEAD && carry_frame[stripe] >= 0) begin
       if (close_sample_line[stripe] != 0 || cycle < close_sample_taken[stripe] + CLOSE_DELAY)
         fail($sformatf("bench: count of stripe %0d carried into line 0 before that line closed", stripe));
-      schedule_count(carry_frame[stripe], frame_ny[carry_frame[stripe]] - 1, stripe, 1);
+      // Carried word k waits 4k + 1 to 4k + 4 cycles, so the words keep their line order
+      carried = carry_frame[stripe];
+      for (int late = 0; late < frame_carry[carried]; late++) begin
+        schedule_count(carried, frame_ny[carried] - frame_carry[carried] + late, stripe, 1, 4 * late);
+        carried_sent++;
+      end
       carry_frame[stripe] = -1;
-      carried_sent++;
     end
     if (place == 0 && line >= 2 && count_entry[frame_count_base[frame] + (line - 2) * 6 + stripe][31:30] == 2'd1)
       schedule_count(frame, line - 2, stripe, 0);
@@ -579,6 +611,14 @@ module pqr_tb;
     else errors++;
   endfunction
 
+  // Limit field of the first index word of lines 0 to 2 of each stripe, -1 until it leaves
+  int seen_limit [FRAMES_MAX][3][6];
+
+  function automatic void note_limit(int frame, int number, logic [4:0] limit);
+    int line_length = frame_ns[frame] * frame_nz[frame];
+    if (number / 6 % line_length == 0 && number / 6 / line_length < 3) seen_limit[frame][number / 6 / line_length][number % 6] = int'(limit);
+  endfunction
+
   // Sink ready patterns
   int ready_gap [2] = '{0, 0};
   int gap_left [2] = '{0, 0};
@@ -635,6 +675,7 @@ module pqr_tb;
           if ((index_seen & mask) != (expected[25:0] & mask))
             index_mismatch(frame, index_head - frame_index_base[frame], expected[25:0], index_seen);
           index_compared++;
+          note_limit(frame, index_head - frame_index_base[frame], index_seen[23:19]);
           if (check_entry) check_entry_time(frame, index_head - frame_index_base[frame]);
           coder_index_event(index_head);
           index_head++;
@@ -1157,6 +1198,9 @@ module pqr_tb;
   function automatic void clear_frame(int frame, logic [25:0] index_mask);
     frame_full_rate[frame] = 0;
     frame_carry[frame] = 0;
+    frame_lag[frame] = 0;
+    for (int line = 0; line < 3; line++)
+      for (int stripe = 0; stripe < 6; stripe++) seen_limit[frame][line][stripe] = -1;
     frame_index_mask[frame] = index_mask;
     frame_first_index[frame] = 0;
     frame_input_waits[frame] = 0;
@@ -2567,6 +2611,150 @@ module pqr_tb;
       fail($sformatf("bench: %0d carried counts returned, expected 12", carried_sent - carried_before));
   endtask
 
+  // Limits of lines 1 and 2 of every stripe against the model
+  function automatic string check_early_limits(int frame, string what);
+    int expected;
+    string text = "";
+    for (int line = 1; line < 3; line++) begin
+      if (line > 1) text = {text, ", "};
+      text = {text, $sformatf("line %0d m", line)};
+      for (int stripe = 0; stripe < 6; stripe++) begin
+        expected = int'(index_expect[frame_index_base[frame] + 6 * line * frame_ns[frame] * frame_nz[frame] + stripe][23:19]);
+        if (seen_limit[frame][line][stripe] != expected)
+          fail($sformatf("%s: line %0d of stripe %0d carries m = %0d, the model gives %0d", what, line, stripe,
+                         seen_limit[frame][line][stripe], expected));
+        text = {text, $sformatf(" %0d", seen_limit[frame][line][stripe])};
+      end
+    end
+    return text;
+  endfunction
+
+  // Clear COUNT_MISSING early in line 0 of a frame, after the closes of the frame before
+  task automatic clear_missing_in_line0(input int frame, input string what, output logic [5:0] earlier);
+    logic [31:0] data;
+    int line_length = frame_ns[frame] * frame_nz[frame];
+    wait_samples(frame, 6 * frame_nz[frame]);
+    read_register(REG_STATUS, data);
+    earlier = data[13:8];
+    write_register(REG_STATUS, 32'h0000_3F00);
+    if (source_head > frame_source_first[frame] + 6 * (2 * line_length - CLOSE_LEAD - 1))
+      fail($sformatf("bench: %s: COUNT_MISSING cleared after line 1 started to close", what));
+  endtask
+
+  // COUNT_MISSING between the closes of lines 1 and 2 of a frame
+  task automatic read_missing_after_line1(input int frame, input string what, output logic [5:0] missing);
+    logic [31:0] data;
+    int line_length = frame_ns[frame] * frame_nz[frame];
+    int last_close = frame_source_first[frame] + 6 * (2 * line_length - CLOSE_LEAD - 1) + 5;
+    int next_close = frame_source_first[frame] + 6 * (3 * line_length - CLOSE_LEAD - 1);
+    while (source_head <= last_close) @(posedge clk);
+    while (cycle <= sample_port_cycle[last_close] + CLOSE_DELAY) @(posedge clk);
+    read_register(REG_STATUS, data);
+    missing = data[13:8];
+    if (source_head > next_close && cycle >= sample_port_cycle[next_close] + CLOSE_DELAY)
+      fail($sformatf("bench: %s: COUNT_MISSING read after line 2 closed", what));
+  endtask
+
+  // Count words one and a half lines late, over three 33-line frames back to back. Every count misses
+  // the close that would use it, and the all-ones count of line 32 (tag 0) reaches the next frame after
+  // its line-0 close, where taken as the line-0 count it would raise line 2 to m = 8.
+  task automatic test_late_coder();
+    string what = "three frames with the coder a line and a half late";
+    int frames [3];
+    counters_t baseline;
+    logic [5:0] earlier, missing;
+    int drops;
+    string text;
+    set_stalls(0, 0, 0, 0, 1);
+    dma_latency = 8;
+    foreach (frames[order]) begin
+      load_case("late_counts", frames[order]);
+      if (frames[order] < 0) return;
+      // One and a half lines of the frame, 1.5 * 6 * Ns * Nz index words
+      frame_lag[frames[order]] = 9 * frame_ns[frames[order]] * frame_nz[frames[order]];
+      frame_full_rate[frames[order]] = 1;
+    end
+    configure(frames[0], 1);
+    write_register(REG_STATUS, 32'h0000_3F00);
+    read_counters(baseline);
+    foreach (frames[order]) start_frame(frames[order]);
+
+    for (int order = 1; order < 3; order++) begin
+      clear_missing_in_line0(frames[order], what, earlier);
+      read_missing_after_line1(frames[order], what, missing);
+      if (missing != 6'h3F)
+        fail($sformatf("%s: the line-1 close of frame %0d leaves COUNT_MISSING %b, expected 111111", what, order + 1, missing));
+    end
+    wait_frame(frames[2]);
+
+    foreach (frames[order]) begin
+      frame_summary(frames[order]);
+      if (order > 0 && frame_first_taken[frames[order]] != frame_last_taken[frames[order - 1]] + 1)
+        fail($sformatf("%s: frame %0d started %0d cycles after the last sample of the frame before, expected 1", what, order + 1,
+                       frame_first_taken[frames[order]] - frame_last_taken[frames[order - 1]]));
+      if (frame_counts_sent[frames[order]] != 6 * frame_ny[frames[order]])
+        fail($sformatf("bench: %s: %0d count words of frame %0d returned, expected %0d", what, frame_counts_sent[frames[order]],
+                       order + 1, 6 * frame_ny[frames[order]]));
+      text = check_early_limits(frames[order], $sformatf("%s, frame %0d", what, order + 1));
+      report("late coder", $sformatf("frame %0d: %s", order + 1, text));
+    end
+    // Each stripe drops its words of lines 0 to 31, as the model counts late words: line 31's while the
+    // next frame owes tag 0, or after the last frame as a wrong tag. Line 32's is the owed word, or is
+    // held after the last frame.
+    drops = baseline.drops + 3 * int'(frame_config[frames[0]][8]);
+    check_after(what, drops, drops, baseline.sof, baseline.frames + 3, int'(frame_config[frames[0]][9]), frame_config[frames[2]][10]);
+    report("late coder", $sformatf("line-1 closes of frames 2 and 3 set COUNT_MISSING, COUNT_DROPS up by %0d", drops - baseline.drops));
+  endtask
+
+  // The all-ones count of line 32 (tag 0) and the count of line 33 (tag 1) of a 34-line frame reach the
+  // next frame after its line-0 close and ahead of its own line-0 count. The stripe owes tag 1, so the
+  // line-1 close must use the new frame's own count of 0, which steps line 2 down as in the first frame.
+  task automatic test_late_last_lines();
+    string what = "34-line frames with the last two counts late";
+    int first, second, drops;
+    int carried_before = carried_sent;
+    counters_t baseline;
+    logic [5:0] earlier;
+    string text;
+    set_stalls(0, 0, 0, 0, 1);
+    dma_latency = 8;
+    load_case("zero_counts_ny34", first);
+    load_case("zero_counts_ny34", second);
+    if (first < 0 || second < 0) return;
+    for (int stripe = 0; stripe < 6; stripe++)
+      count_entry[frame_count_base[first] + (frame_ny[first] - 2) * 6 + stripe] = 32'h00FF_FFFF;
+    frame_carry[first] = 2;
+    frame_full_rate[first] = 1;
+    frame_full_rate[second] = 1;
+    configure(first, 1);
+    write_register(REG_STATUS, 32'h0000_3F00);
+    read_counters(baseline);
+    start_frame(first);
+    start_frame(second);
+
+    // The first frame's last close finds no count
+    clear_missing_in_line0(second, what, earlier);
+    if (earlier != 6'h3F) fail($sformatf("%s: COUNT_MISSING reads %b after the first frame's last close, expected 111111", what, earlier));
+    wait_frame(second);
+
+    frame_summary(first);
+    frame_summary(second);
+    if (frame_first_taken[second] != frame_last_taken[first] + 1)
+      fail($sformatf("%s: the second frame started %0d cycles after the first frame's last sample, expected 1", what,
+                     frame_first_taken[second] - frame_last_taken[first]));
+    if (carried_sent - carried_before != 12)
+      fail($sformatf("bench: %s: %0d carried counts returned, expected 12", what, carried_sent - carried_before));
+    text = check_early_limits(first, {what, ", frame 1"});
+    report("late lines", $sformatf("frame 1: %s", text));
+    text = check_early_limits(second, {what, ", frame 2"});
+    report("late lines", $sformatf("frame 2: %s", text));
+
+    // Every carried word but the one with the owed tag is dropped
+    drops = baseline.drops + 6 * (frame_carry[first] - 1);
+    check_after(what, drops, drops, baseline.sof, baseline.frames + 2, 0, frame_config[second][10]);
+    report("late lines", $sformatf("COUNT_DROPS up by %0d, COUNT_MISSING clear after the second frame", drops - baseline.drops));
+  endtask
+
   // Main sequence
   initial begin : main
     string test = "workload";
@@ -2602,6 +2790,8 @@ module pqr_tb;
       "count_delay": test_count_delay();
       "count_frames": test_count_frames();
       "missing_clear": test_missing_clear();
+      "late_coder": test_late_coder();
+      "late_last_lines": test_late_last_lines();
       default: fail({"unknown test ", names[number]});
     endcase
     repeat (20) @(posedge clk);
