@@ -158,10 +158,10 @@ s_count_tready is high whenever the core is out of reset: every word is taken
 at once, then accepted or dropped as the plan's count-return rules say. While
 the block is closed after a core reset, every word is dropped and counted in
 COUNT_DROPS. The word of a frame's last line is discarded without being
-counted, whether it arrives before or after the next frame starts. From a
-frame start until that word has come, its stripe accepts no word and drops
-every other, so a coder that returns each stripe's words in line order never
-has a word of one frame taken for a count of the next, however late it is.
+counted, whether it arrives before or after the next frame starts. Words of
+a frame that arrive after the next frame has started are never taken for
+that frame's counts, however late they come, as long as the coder returns
+each stripe's words in line order.
 
 Bypass
 ------

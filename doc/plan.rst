@@ -301,18 +301,25 @@ The count of a frame's last line is never used, and it is not counted as a
 drop wherever it falls. If it arrives before the next frame starts, it is
 accepted and the frame start releases it. Otherwise the frame start leaves
 the stripe owing it, with the owed tag ``t = (Ny - 1) mod 32`` of the frame
-that ended. An owing stripe accepts no word: its first word tagged t is
-discarded without being counted and ends the owing, and every other word is
-dropped and counted. So when the coder returns each stripe's words in line
-order, no word of the previous frame is taken for a count of the next, however
-late it comes, and a coder that also returns each count before its stripe's
-next close causes no drop.
+that ended. The coder returns each stripe's words in line order, so while
+the stripe owes, a word whose tag is one more (mod 32) than that of the
+stripe's last word still belongs to the old frame. The word tagged t among
+them is discarded without being counted and ends the owing, and the others
+are dropped as late. The first word out of that order is the new frame's
+own: it ends the owing and is judged by the rules above. A stripe that
+received no word of the old frame after its start takes only a word tagged
+t as the old frame's. So however late the coder is, no word of one frame is
+taken for a count of the next, and a coder that returns each count before
+its stripe's next close causes no drop.
 
-If the last line's word never comes, the stripe owes until the new frame's
-own word of line t, which it discards as the owed one. The words of lines 0
-to t - 1 are dropped, and the closes of lines 1 to t + 1 keep the last bias
-and set COUNT_MISSING. A stripe whose frame ends before line t owes until the
-next frame start, which sets the owing again from that frame's last line.
+If the last line's word never comes, the new frame's first word is normally
+out of order and is judged as usual. Only when its tag 0 follows the
+stripe's last word (a word tagged 31), or when the stripe received no word
+of the old frame and t is 0, are the new frame's words taken for the old
+frame's, up to the word of line t, which ends the owing. Those lines lose
+their counts: the words of lines 0 to t - 1 are dropped, and the closes of
+lines 1 to t + 1 keep the last bias and set COUNT_MISSING. With Ny = 1, 33,
+65 and so on, t is 0 and only line 0's count is lost.
 
 After a core reset the tags restart at
 0, so a word of the cut frame whose line number is a multiple of 32 would

@@ -131,6 +131,9 @@ module pqr_rate_control (
   logic [STRIPES-1:0]                     closed_once;
   logic [STRIPES-1:0]                     held;
   logic [STRIPES-1:0]                     owed;
+  logic [STRIPES-1:0]                     owed_heard;
+  logic [STRIPES-1:0]                     heard;
+  logic [STRIPES-1:0][4:0]                last_tag;
   logic [4:0]                             owed_tag;
   logic [STRIPES-1:0][BIAS_WIDTH-1:0]     bias;
   logic [STRIPES-1:0][ESTIMATE_WIDTH-1:0] previous_estimate;
@@ -147,6 +150,8 @@ module pqr_rate_control (
   logic                         held_after_close;
   logic                         closed_after_close;
   logic [ESTIMATE_WIDTH-1:0]    estimate_after_close;
+  logic                         in_order;
+  logic                         owing;
   logic                         stale;
   logic                         accept;
   logic                         drop;
@@ -178,14 +183,18 @@ module pqr_rate_control (
     end
   end
 
-  // The counts of the previous frame's last lines may come after the new
-  // frame has started, and their tags can equal the new frame's. So a frame
-  // start leaves each stripe owing the last line's count unless it has come.
-  // An owing stripe accepts no word: the word with the owed tag is discarded
-  // uncounted and ends the owing, and any other word is dropped.
-  assign stale    = word_valid && word_stripe_legal && owed[word_stripe] && word_tag == owed_tag;
+  // The previous frame's last counts may come after a frame start, with tags
+  // that the new frame uses too. So the start leaves each stripe owing the
+  // last line's count unless it has come. While a stripe owes, a word that
+  // follows its last word in line order is the old frame's: the owed tag ends
+  // the owing and is not counted, any other tag is dropped. A word out of
+  // order is the new frame's, ends the owing and is judged. A stripe that
+  // heard no word of the old frame takes only the owed tag as in order.
+  assign in_order = owed_heard[word_stripe] ? word_tag == last_tag[word_stripe] + 5'd1 : word_tag == owed_tag;
+  assign owing    = word_valid && word_stripe_legal && owed[word_stripe] && in_order;
+  assign stale    = owing && word_tag == owed_tag;
   assign accept   = word_valid && !closed && word_stripe_legal && word_tag == tag_after_close && !held_after_close
-                 && !owed[word_stripe];
+                 && !owing;
   assign drop     = word_valid && !accept && !stale;
   assign new_bias = $signed({1'b0, word_count}) - $signed({6'b0, estimate_after_close});
 
@@ -198,7 +207,7 @@ module pqr_rate_control (
   for (genvar s = 0; s < STRIPES; s++) begin : g_stripe
     logic                      close_here;
     logic                      accept_here;
-    logic                      stale_here;
+    logic                      word_here;
     logic                      bias_clk;
     logic                      estimate_clk;
     logic [BIAS_WIDTH-1:0]     stripe_bias;
@@ -206,7 +215,7 @@ module pqr_rate_control (
 
     assign close_here  = close_valid && close_stripe == 3'(s);
     assign accept_here = accept && word_stripe == 3'(s);
-    assign stale_here  = stale && word_stripe == 3'(s);
+    assign word_here   = word_valid && word_stripe == 3'(s);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -214,11 +223,17 @@ module pqr_rate_control (
         closed_once[s]  <= 1'b0;
         held[s]         <= 1'b0;
         owed[s]         <= 1'b0;
+        owed_heard[s]   <= 1'b0;
+        heard[s]        <= 1'b0;
+        last_tag[s]     <= '0;
       end else if (frame_start) begin
         expected_tag[s] <= '0;
         closed_once[s]  <= 1'b0;
         held[s]         <= 1'b0;
         owed[s]         <= closed_once[s] && !held[s] && !accept_here;
+        owed_heard[s]   <= heard[s] || (word_here && !owing);
+        heard[s]        <= 1'b0;
+        if (word_here) last_tag[s] <= word_tag;
       end else begin
         if (close_here) begin
           if (closed_once[s]) expected_tag[s] <= expected_tag[s] + 1'b1;
@@ -226,7 +241,9 @@ module pqr_rate_control (
         end
         if (accept_here) held[s] <= 1'b1;
         else if (close_here) held[s] <= 1'b0;
-        if (stale_here) owed[s] <= 1'b0;
+        if (word_here && (!owing || stale)) owed[s] <= 1'b0;
+        if (word_here && !owing) heard[s] <= 1'b1;
+        if (word_here) last_tag[s] <= word_tag;
       end
     end
 
