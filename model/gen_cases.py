@@ -20,19 +20,30 @@ edited. Change the model or the generator and run it again, and
 """
 
 
+def drifting_count(y, s, estimate):
+    """E(y) times a factor that drifts between 0.7 and 1.4, plus an offset."""
+    phase = (y * 3 + s * 5) % 40
+    factor = 179 + 179 * (phase if phase < 20 else 40 - phase) // 20
+    return (estimate * factor >> 8) + 3 * s + y % 5
+
+
 def rate_control_coder(ny):
-    """Mostly early counts with a few late, missing and wrong-tag ones. The
-    count is E(y) times a factor that drifts between 0.7 and 1.4, plus an offset."""
+    """Mostly early counts with a few late, missing and wrong-tag ones, each
+    a drifting count."""
     def coder(y, s, estimate):
-        phase = (y * 3 + s * 5) % 40
-        factor = 179 + 179 * (phase if phase < 20 else 40 - phase) // 20
-        count = (estimate * factor >> 8) + 3 * s + y % 5
+        count = drifting_count(y, s, estimate)
         pattern = (y * 7 + s * 11) % 23
         delivery = {3: LATE, 9: NEVER, 15: WRONG_TAG}.get(pattern, EARLY)
         if y == ny - 1:
             delivery = (LATE, EARLY, NEVER, WRONG_TAG, LATE, EARLY)[s]
         return delivery, count
     return coder
+
+
+def prompt_coder(y, s, estimate):
+    """Every count returns early, a drifting count, so each close's bias
+    comes from the count of the line before."""
+    return EARLY, drifting_count(y, s, estimate)
 
 
 def open_loop_coder(y, s, estimate):
@@ -114,6 +125,10 @@ CASE_LIST = [
     # Counts of 0 over 34 lines, so the last line carries tag 1.
     ("zero_counts_ny34", Config(8, 4, 34, 3, 13, -1, 3, 6, 8, True, 100),
      dict(seed=17), zero_coder),
+    # Set up as rate_control, over 20 lines so that the last line carries
+    # tag 19, and every count returns early and away from the estimate.
+    ("prompt_counts", Config(8, 4, 20, 3, 13, -1, 3, 5, 3, True, 90),
+     dict(seed=4, noise=100, activity=rate_activity), prompt_coder),
     # The close of line 2 finds no count and sets COUNT_MISSING bit 0, once.
     ("missing_count", Config(8, 4, 4, 3, 13, -1, 3, 6, 2, True, 60),
      dict(seed=18), stripe0_line1_missing_coder),
