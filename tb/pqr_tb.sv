@@ -2755,6 +2755,63 @@ module pqr_tb;
     report("late lines", $sformatf("COUNT_DROPS up by %0d, COUNT_MISSING clear after the second frame", drops - baseline.drops));
   endtask
 
+  // The coder never returns the first frame's last-line counts. At the second frame's start every
+  // stripe owes tag 19, and its last word was of line 18, so the new frame's word of line 0 is out of
+  // line order: it ends the owing, is accepted and sets the bias of the line-1 close. The words of
+  // lines 1 to 18 then follow in order and must be taken as the new frame's own counts, not dropped as
+  // the old frame's. The counts are away from the estimate, so any of them lost moves a later limit.
+  task automatic test_lost_last_words();
+    string what = "20-line frames with the first frame's last-line counts lost";
+    int first, second, owed;
+    counters_t baseline, between;
+    logic [5:0] earlier, missing;
+    string text;
+    set_stalls(0, 0, 0, 0, 1);
+    dma_latency = 8;
+    load_case("prompt_counts", first);
+    load_case("prompt_counts", second);
+    if (first < 0 || second < 0) return;
+    owed = (frame_ny[first] - 1) % 32;
+    if (owed == 0) fail($sformatf("bench: %s: owed tag 0, so the new frame's line 0 would follow line %0d in order", what, frame_ny[first] - 2));
+    for (int stripe = 0; stripe < 6; stripe++)
+      count_entry[frame_count_base[first] + (frame_ny[first] - 1) * 6 + stripe][31:30] = 2'd2;
+    frame_full_rate[first] = 1;
+    frame_full_rate[second] = 1;
+    configure(first, 1);
+    write_register(REG_STATUS, 32'h0000_3F00);
+    read_counters(baseline);
+    start_frame(first);
+    start_frame(second);
+
+    // First frame: every close but line 0's used the count of the line before
+    clear_missing_in_line0(second, what, earlier);
+    if (earlier != 0) fail($sformatf("%s: COUNT_MISSING reads %b after the first frame, expected 000000", what, earlier));
+    read_counters(between);
+    if (between.drops != baseline.drops)
+      fail($sformatf("%s: COUNT_DROPS up by %0d after the first frame, expected 0", what, between.drops - baseline.drops));
+
+    // Second frame: the line-1 close uses the new line-0 word
+    read_missing_after_line1(second, what, missing);
+    if (missing != 0) fail($sformatf("%s: the second frame's line-1 close leaves COUNT_MISSING %b, expected 000000", what, missing));
+    wait_frame(second);
+
+    frame_summary(first);
+    frame_summary(second);
+    if (frame_first_taken[second] != frame_last_taken[first] + 1)
+      fail($sformatf("%s: the second frame started %0d cycles after the first frame's last sample, expected 1", what,
+                     frame_first_taken[second] - frame_last_taken[first]));
+    if (frame_counts_sent[first] != 6 * (frame_ny[first] - 1) || frame_counts_sent[second] != 6 * frame_ny[second])
+      fail($sformatf("bench: %s: %0d and %0d count words returned, expected %0d and %0d", what, frame_counts_sent[first],
+                     frame_counts_sent[second], 6 * (frame_ny[first] - 1), 6 * frame_ny[second]));
+    text = check_early_limits(first, {what, ", frame 1"});
+    report("lost words", $sformatf("frame 1: %s", text));
+    text = check_early_limits(second, {what, ", frame 2"});
+    report("lost words", $sformatf("frame 2: %s", text));
+
+    check_after(what, baseline.drops, baseline.drops, baseline.sof, baseline.frames + 2, 0, frame_config[second][10]);
+    report("lost words", $sformatf("tag %0d owed and never returned, COUNT_DROPS unchanged, COUNT_MISSING clear after both frames", owed));
+  endtask
+
   // Main sequence
   initial begin : main
     string test = "workload";
@@ -2792,6 +2849,7 @@ module pqr_tb;
       "missing_clear": test_missing_clear();
       "late_coder": test_late_coder();
       "late_last_lines": test_late_last_lines();
+      "lost_last_words": test_lost_last_words();
       default: fail({"unknown test ", names[number]});
     endcase
     repeat (20) @(posedge clk);
