@@ -2771,6 +2771,8 @@ module pqr_tb;
     load_case("prompt_counts", first);
     load_case("prompt_counts", second);
     if (first < 0 || second < 0) return;
+    frame_case[first] = "prompt_counts, frame 1";
+    frame_case[second] = "prompt_counts, frame 2";
     owed = (frame_ny[first] - 1) % 32;
     if (owed == 0) fail($sformatf("bench: %s: owed tag 0, so the new frame's line 0 would follow line %0d in order", what, frame_ny[first] - 2));
     for (int stripe = 0; stripe < 6; stripe++)
