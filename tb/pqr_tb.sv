@@ -2785,19 +2785,20 @@ module pqr_tb;
     start_frame(first);
     start_frame(second);
 
-    // First frame: every close but line 0's used the count of the line before
+    // First frame, checked while the second runs: every close but line 0's had its count
     clear_missing_in_line0(second, what, earlier);
     if (earlier != 0) fail($sformatf("%s: COUNT_MISSING reads %b after the first frame, expected 000000", what, earlier));
     read_counters(between);
     if (between.drops != baseline.drops)
       fail($sformatf("%s: COUNT_DROPS up by %0d after the first frame, expected 0", what, between.drops - baseline.drops));
+    while (!frame_done(first, 0)) @(posedge clk);
+    frame_summary(first);
 
     // Second frame: the line-1 close uses the new line-0 word
     read_missing_after_line1(second, what, missing);
     if (missing != 0) fail($sformatf("%s: the second frame's line-1 close leaves COUNT_MISSING %b, expected 000000", what, missing));
     wait_frame(second);
 
-    frame_summary(first);
     frame_summary(second);
     if (frame_first_taken[second] != frame_last_taken[first] + 1)
       fail($sformatf("%s: the second frame started %0d cycles after the first frame's last sample, expected 1", what,
