@@ -25,7 +25,9 @@ the clock trunk report's open state with its seven attempts.
 After release 1.0 three more cases came to light (R24 to R26). R24 and
 R25 were faults of the RTL, fixed and taken through a new layout run (run
 r28). R26 was a gap in the constraints: shift mode now times scan_en, and
-run r28 misses that setup, which stays open.
+run r28 missed that setup, so the placement now builds the net as a tree.
+R27 showed that R24's fix held only for a coder less than a line late; the
+rule was changed and taken through run r30 with R26's tree.
 
 .. list-table::
    :header-rows: 1
@@ -345,3 +347,22 @@ run r28 misses that setup, which stays open.
      - Sign-off's shift-mode items on run r28: hold passes, setup fails
        (-3.315 ns at ss aged on 390 SCE pins). Open: the flow must build
        the net for the shift budget.
+   * - R27
+     - As R24, three frames back to back, with the coder returning every
+       word in line order 288 index words (1.5 lines) late. R24's fix let
+       the stripe's first word after a frame start end the owing whatever
+       its tag, so the first frame's line-31 word ended it and the
+       line-32 word (tag 0) was taken as the next frame's line-0 count:
+       line 2 ran at m = 8 in place of 6. Ny 34 with the last two words
+       late after the new line-0 close gave the same, with COUNT_DROPS 12.
+     - high
+     - A stripe that owes keeps the tag of its last word. A word whose
+       tag follows it is a late word of the old frame: the owed tag ends
+       the owing uncounted, any other is dropped. The first word out of
+       that order is the new frame's and is judged. A stripe that heard
+       no word of the old frame takes only the owed tag as the old
+       frame's.
+     - Bench tests late_coder and late_last_lines (run frames) fail on
+       the RTL before the fix and pass after it, at P_MAX 3 and 4;
+       lost_last_words (run stall_pattern) loses every stripe's last
+       word and catches sign-off's mutant 20.

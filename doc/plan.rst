@@ -557,7 +557,11 @@ The modes are ``func`` and ``shift``. In ``shift`` all three clocks run at
 50 ns and test_mode is high. scan_en is high while the chains shift and low
 for a capture pulse, so ``shift`` times it as a clk input with half the
 period (25 ns), and the capture paths behind it at 50 ns. ``func`` holds it
-at 0.
+at 0. The placement builds scan_en as a buffer tree before repair: leaf
+buffers over clusters of at most 16 loads and two levels of at most 8 above.
+On run r30's placed database the last SCE pin is 3.0 ns from the port at ss
+(placement parasitics, no derate). Left to repair_design, the net became a
+chain of 38 cells and 26.6 ns at ss aged (run r28).
 
 The lite_clk and clk domains exchange the configuration and the apply
 handshake as ordinary timed paths. The apply request is a level, not a pulse,
