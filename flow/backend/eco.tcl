@@ -117,6 +117,8 @@ foreach inst [$block getInsts] {
 }
 trunk_rules 0
 
+puts "eco: [reset_output_branches] reset branches to output registers"
+estimate_parasitics -placement
 read_parasitics $::env(PQR_ECO_SPEF)
 
 # Clock balance on the routed tree's extracted arrivals

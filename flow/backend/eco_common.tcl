@@ -199,9 +199,9 @@ proc repair {args} {
 # Reset trees
 # The nets from each reset synchronizer's second stage, through its test
 # mux and the buffers after it, to the clear and set pins.
-proc reset_tree_nets {} {
+proc reset_tree_nets {{synchronizers {u_rst_core u_rst_lite u_rst_bypass}}} {
     set nets {}
-    foreach synchronizer {u_rst_core u_rst_lite u_rst_bypass} {
+    foreach synchronizer $synchronizers {
         set stage [lsearch -inline -glob [lmap inst [$::block getInsts] {$inst getName}] "$synchronizer/second_stage*"]
         if {$stage eq ""} { error "eco: no second stage in $synchronizer" }
         set pending [list [[[$::block findInst $stage] findITerm Q] getNet]]
@@ -223,6 +223,100 @@ proc reset_tree_nets {} {
         }
     }
     return [dict values $nets]
+}
+
+# Reset branches to the output registers
+# The flow buffers each reset tree for slew alone, as a chain across the
+# core, and a register behind an output port must settle within the port's
+# budget after a reset asserts (run r30: u_rst_core to s_prevline_tready
+# -0.858 ns at ss aged, 4.4 ns of tree, 1.4 ns of removal to spare at ff).
+# Each such register's clear pin leaves the tree for a branch of its own
+# from the synchronizer's output, one buf_8 for up to 8 pins at their centre.
+proc reset_output_branches {} {
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+    set made 0
+    foreach synchronizer {u_rst_core u_rst_lite u_rst_bypass} {
+        set stage [lsearch -inline -glob [lmap inst [$::block getInsts] {$inst getName}] "$synchronizer/second_stage*"]
+        if {$stage eq ""} { error "eco: no second stage in $synchronizer" }
+
+        # root: the first net that leaves the synchronizer
+        set root ""
+        set net [[[$::block findInst $stage] findITerm Q] getNet]
+        for {set depth 0} {$depth < 8 && $root eq ""} {incr depth} {
+            set next ""
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isSequential]} continue
+                if {![string match "$synchronizer/*" [$inst getName]]} {
+                    set root $net
+                    break
+                }
+                set next [[$inst findITerm [[lindex [lmap term [[$inst getMaster] getMTerms] {expr {[$term getIoType] eq "OUTPUT" ? $term : [continue]}}] 0] getName]] getNet]
+            }
+            if {$root eq ""} {
+                if {$next eq ""} break
+                set net $next
+            }
+        }
+        if {$root eq ""} { error "eco: no output net of $synchronizer" }
+
+        # clear pins of registers that reach an output port
+        set points {}
+        foreach net [reset_tree_nets $synchronizer] {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {RESET_B SET_B}} continue
+                set inst [$iterm getInst]
+                set q [$inst findITerm Q]
+                if {$q eq "NULL"} continue
+                set outputs 0
+                foreach pin [get_fanout -from [get_pins "[$inst getName]/Q"] -flat -endpoints_only] {
+                    if {[$pin is_top_level_port]} { set outputs 1 }
+                }
+                if {!$outputs} continue
+                set box [$inst getBBox]
+                lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+            }
+        }
+
+        # one branch buffer a cluster
+        foreach cluster [split_points $points 8] {
+            set name "${synchronizer}_branch_$made"
+            set inst [odb::dbInst_create $::block $master $name]
+            set branch [odb::dbNet_create $::block "${name}_net"]
+            [$inst findITerm A] connect $root
+            [$inst findITerm X] connect $branch
+            set sum_x 0
+            set sum_y 0
+            foreach point $cluster {
+                [lindex $point 2] disconnect
+                [lindex $point 2] connect $branch
+                incr sum_x [lindex $point 0]
+                incr sum_y [lindex $point 1]
+            }
+            $inst setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+            $inst setPlacementStatus PLACED
+            puts "eco: $name takes [llength $cluster] clear pins off the $synchronizer tree"
+            incr made
+        }
+    }
+    global_connect
+    return $made
+}
+
+proc split_points {points limit} {
+    if {[llength $points] <= $limit} {
+        return [list $points]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$wide >= $tall ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_points [lrange $sorted $half end] $limit]
 }
 
 # Hold repair with the reset trees held. repair_timing mends a removal miss
@@ -282,7 +376,15 @@ proc legalize_and_route {label {padding 1}} {
     set changed [changed_cells]
     set held [hold_cells $changed]
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $padding -right $padding
+    # Without the tie cells' padding the changed cells take a site each side,
+    # so that none lands against a tie cell (npc.2 in run r30's round 2).
+    if {!$padding} {
+        dict for {name inst} $changed { dpl::set_padding_inst $inst 1 1 }
+    }
     detailed_placement
+    if {!$padding} {
+        dict for {name inst} $changed { dpl::set_padding_inst $inst 0 0 }
+    }
     release_cells $held
     check_placement -verbose
     # Cells that the legalizer moved count as changed too.
