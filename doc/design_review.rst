@@ -342,11 +342,13 @@ rule was changed and taken through run r30 with R26's tree.
      - medium
      - Shift mode times scan_en as a clk input with 25 ns of the 50 ns
        period. The flow checks only the port's hold, since a 5 ns budget
-       at its 12.5 ns period could not be met (runs r26 and r27), so the
-       net is buffered as a chain for slew alone.
-     - Sign-off's shift-mode items on run r28: hold passes, setup fails
-       (-3.315 ns at ss aged on 390 SCE pins). Open: the flow must build
-       the net for the shift budget.
+       at its 12.5 ns period could not be met (runs r26 and r27), and the
+       placement builds the net as a buffer tree of three levels
+       (flow/scan_enable_tree.tcl), since repair_design alone made it a
+       chain (run r28).
+     - Sign-off's shift-mode items: run r28 failed setup (-3.315 ns at ss
+       aged on 390 SCE pins, a chain of 38 cells); run r30 passes every
+       shift item, setup +14.846 ns at ss aged.
    * - R27
      - As R24, three frames back to back, with the coder returning every
        word in line order 288 index words (1.5 lines) late. R24's fix let

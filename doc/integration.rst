@@ -24,10 +24,10 @@ to 7 shift on clk, chain 8 on lite_clk and chain 9 on bypass_clk. scan_en
 reaches every scan flop and clock gate through a buffer tree, and the shift
 mode times it as a clk input with 25 ns of the 50 ns period, which also
 covers the change between shift and capture. The functional mode holds it
-at 0. In run r28 the tree is a chain that misses that setup by 3.3 ns at
-ss aged (390 SCE pins), so until a layout builds it for the budget the top
-must bring scan_en to the block pin within 21.6 ns of the clk edge while
-shifting.
+at 0. In run r30 the tree meets that budget with 14.8 ns to spare at ss
+aged. Release 1.0's layout (run r21) has no such tree and was not timed
+for scan_en; a top that uses release 1.0's views must bring scan_en to the
+block pin early enough for its own shift timing.
 
 Inside the block every register of clk and lite_clk is balanced to the
 latest branch of the two trees (plan, Clock tree), so the top sees one
