@@ -239,28 +239,6 @@ proc reset_output_branches {} {
         set stage [lsearch -inline -glob [lmap inst [$::block getInsts] {$inst getName}] "$synchronizer/second_stage*"]
         if {$stage eq ""} { error "eco: no second stage in $synchronizer" }
 
-        # root: the first net that leaves the synchronizer
-        set root ""
-        set net [[[$::block findInst $stage] findITerm Q] getNet]
-        for {set depth 0} {$depth < 8 && $root eq ""} {incr depth} {
-            set next ""
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                if {[[$inst getMaster] isSequential]} continue
-                if {![string match "$synchronizer/*" [$inst getName]]} {
-                    set root $net
-                    break
-                }
-                set next [[$inst findITerm [[lindex [lmap term [[$inst getMaster] getMTerms] {expr {[$term getIoType] eq "OUTPUT" ? $term : [continue]}}] 0] getName]] getNet]
-            }
-            if {$root eq ""} {
-                if {$next eq ""} break
-                set net $next
-            }
-        }
-        if {$root eq ""} { error "eco: no output net of $synchronizer" }
-
         # clear pins of registers that reach an output port
         set points {}
         foreach net [reset_tree_nets $synchronizer] {
@@ -278,6 +256,25 @@ proc reset_output_branches {} {
                 lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
             }
         }
+
+        # root: the net that the synchronizer's last cell drives, found
+        # upstream from a clear pin through the tree's buffers. A net nearer
+        # the second stage would skip the test-mode mux, so that the branch
+        # follows the scan flop of the second stage while shifting.
+        if {![llength $points]} continue
+        set root [[lindex $points 0 2] getNet]
+        for {set depth 0} {$depth < 64} {incr depth} {
+            set driver [[$root getFirstOutput] getInst]
+            if {[string match "$synchronizer/*" [$driver getName]]} break
+            if {![regexp {__(buf|clkbuf|dlygate|dlymetal)} [[$driver getMaster] getName]]} {
+                error "eco: [$driver getName] stands between $synchronizer and its clear pins"
+            }
+            set root [[$driver findITerm A] getNet]
+        }
+        if {![string match "$synchronizer/*" [[[$root getFirstOutput] getInst] getName]]} {
+            error "eco: no net of $synchronizer drives its clear pins"
+        }
+        puts "eco: $synchronizer branches from [$root getName], driven by [[[$root getFirstOutput] getInst] getName]"
 
         # one branch buffer a cluster
         foreach cluster [split_points $points 8] {
