@@ -33,6 +33,8 @@ r24  0b2309b/551d48d, clean      ECO round 2, stop  +0.238  n/a     -0.207 (flow
 r25  5d2d3ca, r24 build folder   whole sign-off     +0.231  0.00    +0.089 (so)     n/a          0 deck      0.673 mm2
 r26  046e6b5, 67be884, clean     placement (stop)   -7.21   -229.2  n/a             n/a          n/a         n/a
 r28  c6facd1, ccc7c3b, clean     whole sign-off     -3.315  -448.2  +0.111 (so)     0 (GRT)      0 deck      0.677 mm2
+r30  8463c52, ceeb76d, clean     whole sign-off     +0.017  0.00    +0.086 (so)     0 (GRT)      1 deck      0.693 mm2
+r31  00e7245, r30 routed db      whole sign-off     +0.024  0.00    +0.087 (so)     0 (GRT)      0 deck      0.693 mm2
 ===  ==========================  =================  ======  ======  ==============  ===========  ==========  ==========
 
 WNS is setup at ss_100C_1v60 with the aged grade set: with ideal clocks and
@@ -53,7 +55,9 @@ whole sign-off run on the final database (runs/r24_clean_checkout.rst),
 at r26 (which stands for runs r26 and r27) from the placement's repair
 with scan_en's 5 ns in the flow, and at r28 from the whole sign-off run
 on the final database, where the worst setup is shift mode's on scan_en
-and func mode's worst is +0.241 ns (runs/r28_release.rst).
+and func mode's worst is +0.241 ns (runs/r28_release.rst), and at r30 and
+r31 from the whole sign-off run on the final database
+(runs/r30_release.rst).
 Run r21 is the release run of release 1.0, from a
 clean checkout of f923be2. Run r14's are the ECO's first
 readings on the routed database, before its repairs. Overflow is the
@@ -61,9 +65,11 @@ placer's routability estimate (tiles) at r02 and r03 and global routing's
 count after. Cell area is the flow's synthesized or placed standard-cell
 area.
 
-runs/signoff.csv holds the figures of run r28's whole sign-off run, written
+runs/signoff.csv holds the figures of run r30's whole sign-off run, written
 by ``signoff run --record`` in that run's ``make signoff`` (runs r11's,
-r12's, r15's, r16's, r17's and r21's are in the file's history).
+r12's, r15's, r16's, r17's, r21's and r28's are in the file's history).
+Run r31 recorded its own in its build folder; they are not kept, since its
+database breaks scan shift (runs/r30_release.rst).
 
 Function runs (signoff, --only lock,design,bench,coverage,mutants):
 

@@ -11,41 +11,42 @@ flat level, `pqr`, on sky130hd with seven sky130_sram_2kbyte_1rw1r_32x512_8
 SRAMs, and it is closed against an aged grade set (8% late derate on cells at
 the slow corner on top of 5% OCV).
 
-![Final layout, run r28](doc/images/pqr_r28_routed.png)
+![Final layout, run r31](doc/images/pqr_r31_routed.png)
 
-Final layout of run r28 (2.92 x 1.96 mm, drawn from its GDS): PREV,
+Final layout of run r31 (2.92 x 1.96 mm, drawn from its GDS): PREV,
 WEIGHT0 and WEIGHT1 west, LEFT, WEIGHT2 and WEIGHT3 east, RATE south, the
 logic in the central region and the bypass bus crossing the corridor
 between the SRAM columns. Release 1.0's layout (run r21) is
 doc/images/pqr_routed.png, and by unit doc/images/pqr_r21_final_units.png.
 
 **The present design is not signed off.** After release 1.0 the rate
-controller changed (doc/design_review.rst R24 and R25): the count of a
-frame's last line is discarded without a drop when it arrives after the
-next frame has started, and a COUNT_MISSING clear acts at one clk edge.
-Shift mode now times scan_en (R26). Run r28 (runs/r28_release.rst) is
-`make signoff` from a clean checkout of c6facd1, continued in the same
-build folder at ccc7c3b after its ECO had stopped on a repair_design error
-(the commits between change only that ECO script, documents and records;
-every earlier stage kept its result by content). Its whole sign-off run
-gives **SIGNOFF FAIL**, 26 checks passing (runs/signoff.csv) and two
-failing: slack, on scan_en's setup in shift mode (-3.315 ns at ss aged on
-390 scan-enable pins, the net being a buffer chain that the flow builds
-for slew alone), and rtl (176 registers in the fan-out of 16 RTL registers
-that find no partner in the final netlist, cause not found, while equiv
-and gatesim pass). Of the project's own checks 9 of 12 pass; the aged
-reports (the same scan_en miss), the reset paths (reset-assertion paths
-through clear arcs, -1.273 ns) and the clock trunk report on the final
-database fail. Each miss is a row of signoff/pending. Commit 52e3352
-changes func.sdc's comment on scan_en (no command), so a clean checkout
-of main runs the flow again from synthesis; that run was not made.
-Figures below name their run.
+controller changed (doc/design_review.rst R24, R25 and R27): a stripe that
+owes the previous frame's last-line count tells that frame's late words
+from the new frame's by line order, and a COUNT_MISSING clear acts at one
+clk edge. Shift mode times scan_en (R26), and the placement builds it as a
+buffer tree. Run r30 (runs/r30_release.rst) is `make layout` from a clean
+checkout of 8463c52 and `make signoff` in the same build folder at ceeb76d
+(bench and documents only). Run r31 continues that folder at 00e7245,
+whose ECO gives the registers behind output ports reset branches of their
+own and keeps changed cells off the tie cells; every stage before the ECO
+kept its result. Run r30 gives **SIGNOFF FAIL**, 25 checks passing: DRC
+fails on one npc.2 marker (a tie cell against a cell that an ECO round
+changed), the slack item only on a pending row that its own result made
+stale (scan_en's shift setup now passes, +14.846 ns at ss aged), and the
+rtl item is open on a row listed as a fault of the command. Of the
+project's own checks the reset paths (-0.858 ns) and the clock trunk
+report fail. Run r31 passes DRC and the reset paths, with the same rtl
+row open and the same stale row, but two of its new reset branches skip
+their synchronizer's test-mode mux, so its scan shift simulation fails
+and its database is not usable. Commit 3780be5 mends that branch root; no
+run has built it, so a clean checkout of main builds a layout that no run
+has judged. runs/signoff.csv holds run r30's figures.
 
 **Release 1.0 is built from commit f923be2 and signed off** (run r21,
 runs/r21_release.rst: SIGNOFF PASS, 28 checks), with the rate-controller
-faults R24 and R25 and an untimed scan_en. Its hand-off views are what
-doc/integration.rst describes, apart from the scan_en paragraph, which
-gives run r28's figure.
+faults R24, R25 and R27 and an untimed scan_en. Its hand-off views are
+what doc/integration.rst describes, apart from the scan_en paragraph.
+Figures below name their run.
 
 ## Targets and results
 
@@ -53,31 +54,32 @@ Figures come from run r21 (runs/r21_release.rst, release 1.0) unless a
 row names another run: the RTL of 88c9734 synthesized, placed, clock-tree
 built, routed and taken through the ECO from a clean checkout of f923be2,
 judged by the whole sign-off run on the final database and by the
-project's own scripts on it. Rows that name run r28 (runs/r28_release.rst)
-give the present RTL's figures, from c6facd1 and ccc7c3b.
+project's own scripts on it. Rows that name run r30 or r31
+(runs/r30_release.rst) give the present RTL's figures: run r30 from
+8463c52 and ceeb76d, run r31 from 00e7245 on run r30's routed database.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | 1 sample per cycle, any P | 1000 samples per 1000 cycles | run r21, sign-off (bench) |
-| Core clock, setup at ss 1.60 V 100 C, aged | 80 MHz (12.5 ns), 375 ps setup uncertainty | every setup item passes in both modes at every corner, worst +0.091 ns (bypass_rst_n to its synchronizer under the 5 ns set_max_delay); run r17: +0.454 ns. Run r28: fails in shift mode, -3.315 ns at ss aged on scan_en (390 SCE pins); func mode passes at every corner (aged reports +0.241 ns) | run r28 and run r21, sign-off (slack) |
-| Hold at ss and ff, fresh and aged, 50 ps uncertainty | >= 0 | every hold item passes, worst +0.082 ns at ff; hold matrix ss +0.431 / +0.253, ff +0.082 / +0.029 ns (fresh / aged), 0 failing. Run r28: every hold item passes, worst +0.111 ns; hold matrix passes | run r28 and run r21, sign-off and scripts/hold_matrix.tcl |
-| Clean aged setup and hold reports | every corner, mode and age clean | all twelve reports clean: setup at ss func +0.414 fresh, +0.091 aged; hold at ss +0.431 / +0.253 and ff +0.082 / +0.029 ns. Run r28: fails, shift at ss -1.029 ns fresh and -3.315 ns aged on scan_en; the other ten clean | run r28 and run r21, scripts/aged_reports.tcl |
+| Core clock, setup at ss 1.60 V 100 C, aged | 80 MHz (12.5 ns), 375 ps setup uncertainty | every setup item passes in both modes at every corner, worst +0.091 ns (bypass_rst_n to its synchronizer under the 5 ns set_max_delay); run r17: +0.454 ns. Run r30: every setup item passes, func +0.017 ns at ss aged (the same bypass reset path), shift +14.846 ns (run r28 failed shift on scan_en by 3.315 ns) | run r30 and run r21, sign-off (slack) |
+| Hold at ss and ff, fresh and aged, 50 ps uncertainty | >= 0 | every hold item passes, worst +0.082 ns at ff; hold matrix ss +0.431 / +0.253, ff +0.082 / +0.029 ns (fresh / aged), 0 failing. Run r30: every hold item passes, worst +0.086 ns; hold matrix passes | run r30 and run r21, sign-off and scripts/hold_matrix.tcl |
+| Clean aged setup and hold reports | every corner, mode and age clean | all twelve reports clean: setup at ss func +0.414 fresh, +0.091 aged; hold at ss +0.431 / +0.253 and ff +0.082 / +0.029 ns. Run r30: all twelve clean, func at ss +0.334 / +0.017 ns, shift +15.780 / +14.846 ns, hold at ff +0.086 / +0.017 ns (fresh / aged) | run r30 and run r21, scripts/aged_reports.tcl |
 | AXI4-Lite clock, bypass clock | 40 MHz synchronous to clk; 62.5 MHz asynchronous | lite_clk timed as synchronous, bypass_clk joins neither (crossings check passes) | run r21, sign-off |
-| Modes, scan and clock gating | func and shift at 20 MHz; full scan; clock gating | both modes timed; 10 chains flushed on the final netlist (6,754 flops, 1,049 shifts); 77 clock gates, copied to 1,411 at the leaves. Since run r28 shift mode times scan_en (25 ns of the 50 ns period), and run r28 misses it by 3.315 ns | run r28 and run r21, sign-off and tests/scan |
+| Modes, scan and clock gating | func and shift at 20 MHz; full scan; clock gating | both modes timed; run r30's chains flush (10 chains), run r31's fail on 9 of 10 (see Reset); 10 chains flushed on the final netlist (6,754 flops, 1,049 shifts); 77 clock gates, copied to 1,411 at the leaves. Since run r28 shift mode times scan_en (25 ns of the 50 ns period); run r28 missed it by 3.315 ns, and since run r30 the placement builds scan_en as a tree (3.0 ns to the last SCE pin on the placed database), which passes | run r30 and run r21, sign-off and tests/scan |
 | Port budgets | samples 5.0, previous line 6.8, count 5.6, indices 5.0, reconstructed 6.8, AXI4-Lite 12.5, bypass 7.2 ns | constrained as specified in constraints/func.sdc (sdc and constrained checks pass); port skew 0.196 ns | run r21, sign-off |
 | Maximum transition | 0.75 ns data, 0.40 ns clock | passes: no pin over slew or capacitance at ss, tt or ff (run r17: 149 pins over at ss); the SRAMs' address and mask pins are held to the SDC's 0.75 ns, worst 0.28 ns | run r21, sign-off (electrical) |
-| Clock trunks on met3/met4 at twice minimum width | every clock net above the leaf buffers; a report that fails on any deviation | fails: 3,459 deviations on 711 trunk nets (met1 1,474, met2 1,985; median 2.52 um), all met1 and met2 pieces beside the pins; 2,516 on the routed database; every met1 and met2 guide of a trunk net is pin access; the report fails on its bad case, as it must. Run r25 (detailed route with the trunk wires held): routed database passes (0), final database fails (3,192 on 691 of 760 trunk nets), since the ECO routes every trunk net again. Run r28: 0 on the routed and 3,084 on the final database (752 trunk nets) | run r28 and runs r21 and r25, scripts/clock_trunks.py and scripts/trunk_guides.py |
+| Clock trunks on met3/met4 at twice minimum width | every clock net above the leaf buffers; a report that fails on any deviation | fails: 3,459 deviations on 711 trunk nets (met1 1,474, met2 1,985; median 2.52 um), all met1 and met2 pieces beside the pins; 2,516 on the routed database; every met1 and met2 guide of a trunk net is pin access; the report fails on its bad case, as it must. Run r25 (detailed route with the trunk wires held): routed database passes (0), final database fails (3,192 on 691 of 760 trunk nets), since the ECO routes every trunk net again. Run r30: 0 on the routed and 3,098 on the final database (722 trunk nets) | run r30 and runs r21 and r25, scripts/clock_trunks.py and scripts/trunk_guides.py |
 | Outline | 3:2 at 45% starting utilization, fixed at RTL freeze | 2,916.4 x 1,958.4 um = 5,711,478 um2; die_area goal passes | run r21, sign-off |
 | Pin edges | samples, previous line, AXI4-Lite north; coder, count, reconstructed south; bypass in west, out east | the final database's pin table (doc/pin_table_final.txt) equals flow/pin_table.txt | run r21, flow/pin_order.py |
 | Layers | signals met1 to met4, power met4 and met5 | signals on met1 to met4, power on met4 and met5; the routing check passes | run r21, sign-off (routing) |
-| Static IR drop | 3% per rail, 6 mW per SRAM | 0.378% on VDD (6.81 mV) at 148.95 mW (tt, workload activity; SRAMs at 6 mW each). Run r28: 0.38% on VDD (6.79 mV) at 149.87 mW | run r28 and run r21, sign-off (ir, power) |
-| Cells | about 36,000 (locked planned size 72,000) | 39,091 by stock mapping (r01); 82,404 cells in the flow's netlist, 96,679 placed instances with taps. Run r28 (changed rate controller): 82,439 in the flow's netlist | run r28 and runs r01, r21 |
-| Clock skew (clk), plan | 0.5 ns at ss | passes: 0.446 ns at ss (4.255 to 4.701 ns, mean 4.464), 0.169 ns at ff (mean 1.573). Run r28: 0.430 ns at ss, 0.159 ns at ff | run r28 and run r21, scripts/clock_report.tcl |
+| Static IR drop | 3% per rail, 6 mW per SRAM | 0.378% on VDD (6.81 mV) at 148.95 mW (tt, workload activity; SRAMs at 6 mW each). Run r30: 0.378% on VDD (6.80 mV) at 151.28 mW | run r30 and run r21, sign-off (ir, power) |
+| Cells | about 36,000 (locked planned size 72,000) | 39,091 by stock mapping (r01); 82,404 cells in the flow's netlist, 96,679 placed instances with taps. Run r30 (rate controller changed twice): 82,624 in the flow's netlist | run r30 and runs r01, r21 |
+| Clock skew (clk), plan | 0.5 ns at ss | passes: 0.446 ns at ss (4.255 to 4.701 ns, mean 4.464), 0.169 ns at ff (mean 1.573). Run r30: 0.408 ns at ss (mean 4.398), 0.149 ns at ff | run r30 and run r21, scripts/clock_report.tcl |
 | Clock pin slew, sign-off | 150 ps at tt | passes: 139.5 ps | run r21, sign-off (clocks) |
-| Reset | no control output unknown after reset; clear paths timed | reset simulation on the RTL and the final netlist passes (17,250 samples each); clear paths pass at ss aged and ff fresh and aged. Run r28: simulations pass; clear paths fail at ss aged on the final database (u_rst_core to the outputs -1.273 ns, u_rst_lite to clk registers -0.945 ns) | run r28 and run r21, tests/reset, scripts/check_reset_paths.tcl |
-| Routing, antennas, DRC, LVS | clean | routing 6 of 6, antennas, LVS 10 of 10 and DRC 3 of 3 (no marker) pass | run r21, sign-off |
-| Testbench, mutants, coverage | every run; 85% of 30 and 70% of 20 mutants; 90% lines and branches | 17 of 17 bench items; mutants 28 of 30 and 20 of 20; lines 99.7%, branches 98.7%. Run r28: 17 of 17 bench items with the runs count_frames and missing_clear; mutants 28 of 30 and 20 of 20; coverage passes | run r28 and run r21, sign-off (bench, mutants, coverage) |
-| Equivalence, RTL match | proved | equiv 6 of 6, rtl 7 of 7 on the final database. Run r28: equiv 6 of 6; rtl fails, 4 of 6 (176 registers behind 16 without a partner, cause not found) | run r28 and run r21, sign-off |
+| Reset | no control output unknown after reset; clear paths timed | reset simulation on the RTL and the final netlist passes (17,250 samples each); clear paths pass at ss aged and ff fresh and aged. Run r30: simulations pass; clear paths fail at ss aged on the final database (u_rst_core to the outputs -0.858 ns at s_prevline_tready, behind 4.4 ns of reset tree). Run r31: clear paths pass at ss aged and ff (u_rst_core to the outputs +0.351 ns) with branches of their own to the output registers, but two of those branches skip their synchronizer's test-mode mux, so run r31's scan shift simulation fails; mended at 3780be5, which no run has built | run r31, run r30 and run r21, tests/reset, scripts/check_reset_paths.tcl |
+| Routing, antennas, DRC, LVS | clean | routing 6 of 6, antennas, LVS 10 of 10 and DRC 3 of 3 (no marker) pass. Run r30: DRC fails on one npc.2 marker (a tie cell against a cell the ECO changed), the rest pass. Run r31, whose repair rounds pad the changed cells instead of the tie cells: DRC 3 of 3 passes | run r31, run r30 and run r21, sign-off |
+| Testbench, mutants, coverage | every run; 85% of 30 and 70% of 20 mutants; 90% lines and branches | 17 of 17 bench items; mutants 28 of 30 and 20 of 20; lines 99.7%, branches 98.7%. Run r30: 17 of 17 bench items with the tests count_frames, missing_clear, late_coder, late_last_lines and lost_last_words; mutants 29 of 30 and 20 of 20; lines 99.7%, branches 98.8% | run r30 and run r21, sign-off (bench, mutants, coverage) |
+| Equivalence, RTL match | proved | equiv 6 of 6, rtl 7 of 7 on the final database. Run r30: equiv 6 of 6; rtl open, 4 of 6 (184 registers behind 16 without a partner), listed as a fault of the command (Status) | run r30 and run r21, sign-off |
 | Hand-off abstracts | within 20 ps of the block | passes: 10 Liberty views (ss aged and fresh, tt, ff fresh and aged, each with its early view), 1,484 arcs each, worst 7.1 ps; LEF pins and obstructions checked; fails on its damaged copy | run r21, `make views`, scripts/check_abstract.py |
 
 ## RTL freeze
@@ -95,49 +97,50 @@ utilization of standard cells and SRAMs, 3:2, that gives a core of
 on die_area_um2 in signoff/pqr.toml. From here an RTL change needs a reason
 from a report, a review or a failing test.
 
-Since then the rate controller has changed once, at e283cf8, for review
-cases R24 and R25, each shown by a bench run that fails on the RTL before
-it (count_frames, missing_clear). The outline stays the one fixed at RTL
+Since then the rate controller has changed twice: at e283cf8 for review
+cases R24 and R25 (bench tests count_frames and missing_clear), and at
+8463c52 for R27 (late_coder and late_last_lines), each shown by tests that
+fail on the RTL before the change. The outline stays the one fixed at RTL
 freeze.
 
 ## Status
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the review
-table (doc/design_review.rst, R1 to R26), the reference model and its
+table (doc/design_review.rst, R1 to R27), the reference model and its
 tests, the RTL at P_MAX = 3 (the smallest setting at which every weight
 memory serves, run r01), the self-checking testbench with mutants and
 coverage, the constraints and generated grade set, and the whole back
 end from a clean checkout to a final database with the whole sign-off
-run beside the views and own checks (run r28, 3 h 0 min on this machine
-with one restart of the ECO). Flow stages rerun only when their inputs'
+run beside the views and own checks (run r30, 2 h 54 min on this machine,
+of which 34 min for the sign-off run, views and own checks). Flow stages rerun only when their inputs'
 content changes (flow/stamp.py). CI takes 7 to 18 minutes from a clean
 clone.
 
-Release 1.0 (run r21, f923be2) is signed off. The present RTL is not:
-run r28 gives SIGNOFF FAIL. Open or listed, with reasons:
+Release 1.0 (run r21, f923be2) is signed off. The present RTL is not.
+Open or listed, with reasons:
 
-- scan_en's setup in shift mode (sign-off slack item and the aged
-  reports, rows of signoff/pending): -3.315 ns at ss aged on 390 SCE
-  pins. The flow checks only the port's hold, since its 12.5 ns clock
-  has no room for the shift budget, and repair_design buffers the net
-  as a chain (38 cells to the worst pin). The next layout needs a flow
-  constraint that builds the net for 25 ns (review row R26).
 - The rtl item of sign-off (pending rows pqr:rtl:registers and
-  pqr:rtl:macros): 176 registers and one SRAM address pin behind 16 RTL
-  registers without a partner in the final netlist (cfg_limit[4:0],
-  s_lite_bresp[0] and 10 more). equiv and gatesim pass on the same
-  netlists, and run r21 passed this item. The cause was not found.
-- Reset paths (own check, pending row reset_paths): on run r28's final
-  database the reset-assertion paths through clear arcs miss at ss aged
-  (-1.273 ns to m_recon_tuser, -0.945 ns to u_core/close_position[11]).
-  The ECO's rounds judge slack without clear arcs, as sign-off does, and
-  read -2.717 ns with them on (run r21: -1.245 ns, and the check passed).
-- constraints/func.sdc differs from run r28's by a comment on scan_en
-  (no command, 52e3352), so a clean checkout of main reruns the flow from
-  synthesis; that run was not made.
+  pqr:rtl:macros, reasons starting with 'tool:'): 16 RTL registers find
+  no partner in the netlist (cfg_limit[4:0], s_lite_bresp[0] and 10
+  more), and their fan-out is reported as differing (184 registers and
+  one SRAM address pin in run r30). On run r28 the item passed on the
+  synthesized netlist and failed on the final one, which equiv proves
+  equal to it, so the command gives opposite verdicts on netlists proved
+  equal; on run r30 it fails on the synthesized netlist too. The cause
+  was not found. What stands in is sign-off's equiv (final against
+  synthesized netlist) and gatesim (the bench on both); no own check
+  proves the present synthesized netlist against the RTL.
+- Reset branches (own checks reset_paths and scan_sim, rows of
+  signoff/pending): run r30 misses the reset paths by 0.858 ns at
+  s_prevline_tready, behind a reset tree buffered as a chain; run r31's
+  branches pass them (+0.351 ns) but break scan shift on chains 0 to 7
+  and 9, because the branches of u_rst_core and u_rst_bypass start at
+  the second stage's output, ahead of the test-mode mux. 3780be5 starts
+  them at the mux, which costs about 0.3 ns of that margin at ss. The next
+  layout run must show both checks passing.
 - Clock trunk report (own check, listed in signoff/pending): fails on
   the final database (3,459 deviations in run r21, 3,192 in run r25,
-  3,084 in run r28),
+  3,084 in run r28, 3,098 in run r30),
   met1 and met2 pieces of the router's pin access beside the pins (median
   2.52 um in run r21) where the report allows 1.5 um. Seven attempts, each
   in the pending row and review row R23. The seventh (run r23) is kept
@@ -163,23 +166,28 @@ run r28 gives SIGNOFF FAIL. Open or listed, with reasons:
 - The locked planned size (`cells = 72,000`) is twice the requirements'
   figure of about 36,000. It matches the flow's way of counting, which maps
   each full adder into several gates.
-- Two mutants survive. One stops the limit-ready guard of the rate
-  controller from holding the entry, which no input reaches: a line's
-  decision lands 48 slots before the next line can start, whenever the
-  coder returns its count (run test=count_delay holds every count past
-  the next line's start, and killed the guard's other mutant). The lost
-  reset of shadow_ny cannot show, since the core is closed after every
-  reset until an apply loads the shadow.
+- One mutant of 30 survives in run r30's draw (29 caught): it stops the limit-ready guard of the rate controller
+  from holding the entry, which no input reaches, since a line's decision
+  lands 48 slots before the next line can start whenever the coder
+  returns its count (run test=count_delay holds every count past the
+  next line's start, and killed the guard's other mutant). A second
+  survivor of the present RTL's draw, the owing flag of stripe 4 not
+  cleared by a word out of line order, is caught since the test
+  lost_last_words went in. Untested: an owed tag of 0 or 31 with the
+  last line's word lost, and a stripe that heard no word of the old
+  frame with an owed tag other than 0 (plan, Count return, states what
+  happens).
 - In run r21 setup at ss has +0.091 ns left (run r17: +0.454 ns); the worst path is
   the bypass reset input to its synchronizer under its 5 ns
   set_max_delay.
-- The ECO's repair round judges slack without the clear arcs and holds
+- The ECO's repair rounds judge slack without the clear arcs and hold
   the SRAMs' address and mask pins to the SDC's 0.75 ns, as sign-off
-  does; with the clear arcs on, as the flow's own repairs time them, the
-  final database reads -1.245 ns (reset-assertion paths through clear
-  pins, which sign-off does not time and the reset-path check does not
-  cover), and 95 of those SRAM pins are over the run-time view's 0.10 ns
-  (worst 0.28 ns).
+  does. With the clear arcs on, as the flow's own repairs time them, the
+  final database reads -1.183 ns (run r30: -0.928 ns; run r21:
+  -1.245 ns), on reset-assertion paths through clear pins into registers
+  of the same clock, which neither sign-off nor the reset-path check
+  judges. The ECO's hold repair holds the reset trees, so removal on a
+  clear pin is mended by a delay step on that pin alone.
 - In run r21, make's own-checks target stopped at the first failing
   trunk report, so the final database's trunk report and its bad case
   ran by hand after it (`make -f flow/backend/Makefile trunks
@@ -237,7 +245,8 @@ Debian's packages) took 15 min 12 s beside run r19's placement, and CI
 from a clean clone of 9065002 the same way took 7 min 33 s beside run
 r20's placement, and from a clean clone of 5d2d3ca 9 min 36 s beside run
 r25's detailed route, and from a clean clone of 67be884 7 min 26 s beside
-run r28's placement.
+run r28's placement, and from a clean clone of 77b5711 9 min 47 s beside
+run r30's global and detailed route.
 
 ## Tools
 
