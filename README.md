@@ -246,7 +246,8 @@ from a clean clone of 9065002 the same way took 7 min 33 s beside run
 r20's placement, and from a clean clone of 5d2d3ca 9 min 36 s beside run
 r25's detailed route, and from a clean clone of 67be884 7 min 26 s beside
 run r28's placement, and from a clean clone of 77b5711 9 min 47 s beside
-run r30's global and detailed route.
+run r30's global and detailed route, and from a clean clone of 789ab6d
+7 min 39 s alone.
 
 ## Tools
 
