@@ -161,7 +161,11 @@ COUNT_DROPS. The word of a frame's last line is discarded without being
 counted, whether it arrives before or after the next frame starts. Words of
 a frame that arrive after the next frame has started are never taken for
 that frame's counts, however late they come, as long as the coder returns
-each stripe's words in line order.
+each stripe's words in line order. A stripe whose words would trail by more
+than three frames drops every word until the next core reset. A frame for
+which the coder returns no word looks like a coder a frame late, so the
+stripe keeps taking each frame's words for the frame before until the next
+core reset.
 
 Bypass
 ------

@@ -299,27 +299,44 @@ and that close keeps the last bias.
 
 The count of a frame's last line is never used, and it is not counted as a
 drop wherever it falls. If it arrives before the next frame starts, it is
-accepted and the frame start releases it. Otherwise the frame start leaves
-the stripe owing it, with the owed tag ``t = (Ny - 1) mod 32`` of the frame
-that ended. The coder returns each stripe's words in line order, so while
-the stripe owes, a word whose tag is one more (mod 32) than that of the
-stripe's last word still belongs to the old frame. The word tagged t among
-them is discarded without being counted and ends the owing, and the others
-are dropped as late. The first word out of that order is the new frame's
-own: it ends the owing and is judged by the rules above. A stripe that
-received no word of the old frame after its start takes only a word tagged
-t as the old frame's. So however late the coder is, no word of one frame is
-taken for a count of the next, and a coder that returns each count before
-its stripe's next close causes no drop.
+accepted and the frame start releases it.
 
-If the last line's word never comes, the new frame's first word is normally
-out of order and is judged as usual. Only when its tag 0 follows the
-stripe's last word (a word tagged 31), or when the stripe received no word
-of the old frame and t is 0, are the new frame's words taken for the old
-frame's, up to the word of line t, which ends the owing. Those lines lose
-their counts: the words of lines 0 to t - 1 are dropped, and the closes of
-lines 1 to t + 1 keep the last bias and set COUNT_MISSING. With Ny = 1, 33,
-65 and so on, t is 0 and only line 0's count is lost.
+The coder returns each stripe's words in line order, so each stripe follows
+the line that its next word belongs to. In the frame being closed that is
+the line after the last word's. At a frame start the lines of the ending
+frame whose words have not come are owed, and the stripe lags that frame
+until its words have passed. A word with tag t belongs to the first owed
+line of the oldest lagged frame whose tag is t. The word of that frame's
+last line is discarded without being counted, and any other is dropped as
+late. When no owed line of the oldest frame has tag t, its remaining words
+were lost and the word belongs to the next frame: the frame being closed,
+where it is judged by the rules above, or the next lagged frame, where the
+same rule applies from its line 0. A stripe lags at most three frames, since
+the lengths of three ended frames are kept. One that would lag a fourth is
+lost and drops every word until the next core reset. So however late the
+coder is, no word of one frame is taken for a count of the next, and a
+coder that returns each count before its stripe's next close causes no drop.
+
+For example, take Ny = 4 and a coder four and a half lines late. No word
+comes in the first frame. At the second frame's start every stripe owes the
+first frame's lines 0 to 3, and their words of lines 0 to 2 come during the
+second frame and are dropped. At the third frame's start a stripe still
+owes line 3 of the first frame and all of the second, so it lags two
+frames. The first frame's line-3 word is discarded, and the second frame's
+words follow. No close uses a count, and every frame adds 18 to
+COUNT_DROPS.
+
+A lost word of the frame being closed only moves the stripe on to the next
+word's line. If words at the end of a frame never come, the new frame's
+words are taken for the old frame's as long as their tags fit its owed
+lines. With only the last line's word lost, that happens only when its tag
+``t = (Ny - 1) mod 32`` is 0 (Ny = 1, 33, 65 and so on): the new frame's
+line-0 word is discarded in its place, and the close of line 1 keeps the
+last bias and sets COUNT_MISSING. If every word of a frame is lost, the
+stripe takes the next frame's words for it and lags a frame from then on,
+as it would with a coder a frame late, since tag and order cannot tell the
+two apart. No count is used again until a core reset, and every close from
+line 1 on keeps the last bias and sets COUNT_MISSING.
 
 After a core reset the tags restart at
 0, so a word of the cut frame whose line number is a multiple of 32 would

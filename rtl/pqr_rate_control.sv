@@ -127,14 +127,25 @@ module pqr_rate_control (
   always_ff @(posedge word_clk) word <= s_count_tdata;
 
   // Per-stripe state
+  // The coder returns each stripe's words in line order, so a stripe follows
+  // the line of the next word it can get. With lag 0 that line is in the
+  // frame being closed and position is its number. With lag L above 0 it is
+  // in the frame that ended L frame starts ago, whose length old_lines[L-1]
+  // holds, and position is the number of that frame's lines still to come.
+  // position_tag is the tag of that line in both cases. A stripe whose words
+  // would trail by more than LAG_MAX frames is lost: it drops every word
+  // until the next core reset.
+  localparam int LAG_MAX = 3;
+
   logic [STRIPES-1:0][4:0]                expected_tag;
   logic [STRIPES-1:0]                     closed_once;
   logic [STRIPES-1:0]                     held;
-  logic [STRIPES-1:0]                     owed;
-  logic [STRIPES-1:0]                     owed_heard;
-  logic [STRIPES-1:0]                     heard;
-  logic [STRIPES-1:0][4:0]                last_tag;
-  logic [4:0]                             owed_tag;
+  logic [STRIPES-1:0][1:0]                lag;
+  logic [STRIPES-1:0]                     lost;
+  logic [STRIPES-1:0][15:0]               position;
+  logic [STRIPES-1:0][4:0]                position_tag;
+  logic [15:0]                            frame_lines;
+  logic [LAG_MAX-1:0][15:0]               old_lines;
   logic [STRIPES-1:0][BIAS_WIDTH-1:0]     bias;
   logic [STRIPES-1:0][ESTIMATE_WIDTH-1:0] previous_estimate;
 
@@ -150,9 +161,18 @@ module pqr_rate_control (
   logic                         held_after_close;
   logic                         closed_after_close;
   logic [ESTIMATE_WIDTH-1:0]    estimate_after_close;
-  logic                         in_order;
-  logic                         owing;
-  logic                         stale;
+  logic [1:0]                   word_lag;
+  logic                         word_lost;
+  logic [15:0]                  word_position;
+  logic [4:0]                   word_step;
+  logic [15:0]                  next_lines;
+  logic                         in_oldest;
+  logic                         last_of_oldest;
+  logic                         in_next;
+  logic                         last_of_next;
+  logic                         tracked;
+  logic                         current;
+  logic                         discard;
   logic                         accept;
   logic                         drop;
   logic signed [BIAS_WIDTH-1:0] new_bias;
@@ -183,25 +203,49 @@ module pqr_rate_control (
     end
   end
 
-  // The previous frame's last counts may come after a frame start, with tags
-  // that the new frame uses too. So the start leaves each stripe owing the
-  // last line's count unless it has come. While a stripe owes, a word that
-  // follows its last word in line order is the old frame's: the owed tag ends
-  // the owing and is not counted, any other tag is dropped. A word out of
-  // order is the new frame's, ends the owing and is judged. A stripe that
-  // heard no word of the old frame takes only the owed tag as in order.
-  assign in_order = owed_heard[word_stripe] ? word_tag == last_tag[word_stripe] + 5'd1 : word_tag == owed_tag;
-  assign owing    = word_valid && word_stripe_legal && owed[word_stripe] && in_order;
-  assign stale    = owing && word_tag == owed_tag;
-  assign accept   = word_valid && !closed && word_stripe_legal && word_tag == tag_after_close && !held_after_close
-                 && !owing;
-  assign drop     = word_valid && !accept && !stale;
+  // Which frame a word belongs to. Words of an old frame are never used:
+  // the word of its last line is discarded uncounted, the others are dropped.
+  // A word that does not fit the lines still to come of the oldest frame
+  // passes on to the next frame (the old frame's remaining words were lost).
+  always_comb begin
+    word_lag      = '0;
+    word_lost     = 1'b0;
+    word_position = '0;
+    word_step     = '0;
+    next_lines    = '0;
+    if (word_stripe_legal) begin
+      word_lag      = lag[word_stripe];
+      word_lost     = lost[word_stripe];
+      word_position = position[word_stripe];
+      word_step     = word_tag - position_tag[word_stripe];
+      if (lag[word_stripe] >= 2'd2) next_lines = old_lines[lag[word_stripe] - 2'd2];
+    end
+  end
+
+  assign in_oldest      = word_position[15:5] != '0 || word_step < word_position[4:0];
+  assign last_of_oldest = word_position == 16'(word_step) + 16'd1;
+  assign in_next        = next_lines[15:5] != '0 || word_tag < next_lines[4:0];
+  assign last_of_next   = next_lines == 16'(word_tag) + 16'd1;
+  assign tracked        = word_valid && word_stripe_legal && !closed && !word_lost;
+  assign current        = tracked && (word_lag == 2'd0 || (word_lag == 2'd1 && !in_oldest));
+  assign discard        = tracked && word_lag != 2'd0
+                       && (in_oldest ? last_of_oldest : word_lag != 2'd1 && in_next && last_of_next);
+  assign accept   = current && word_tag == tag_after_close && !held_after_close;
+  assign drop     = word_valid && !accept && !discard;
   assign new_bias = $signed({1'b0, word_count}) - $signed({6'b0, estimate_after_close});
 
-  // Every stripe closes the same lines of a frame, so stripe 0's tag serves all
+  // Every stripe closes the same lines of a frame, so stripe 0's closes give
+  // the frame's length. A start with no line closed ends no frame.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) owed_tag <= '0;
-    else if (frame_start) owed_tag <= expected_tag[0];
+    if (!rst_n) begin
+      frame_lines <= '0;
+      old_lines   <= '0;
+    end else if (frame_start) begin
+      frame_lines <= '0;
+      if (frame_lines != '0) old_lines <= {old_lines[LAG_MAX-2:0], frame_lines};
+    end else if (close_valid && close_stripe == 3'd0 && frame_lines != 16'hFFFF) begin
+      frame_lines <= frame_lines + 1'b1;
+    end
   end
 
   for (genvar s = 0; s < STRIPES; s++) begin : g_stripe
@@ -213,27 +257,74 @@ module pqr_rate_control (
     logic [BIAS_WIDTH-1:0]     stripe_bias;
     logic [ESTIMATE_WIDTH-1:0] stripe_estimate;
 
+    logic [1:0]                lag_after_word;
+    logic [15:0]               position_after_word;
+    logic [4:0]                position_tag_after_word;
+    logic [16:0]               line_after_word;
+
     assign close_here  = close_valid && close_stripe == 3'(s);
     assign accept_here = accept && word_stripe == 3'(s);
     assign word_here   = word_valid && word_stripe == 3'(s);
+
+    // The line after the word's, in the frame being closed, held at 65535
+    assign line_after_word = 17'(position[s]) + 17'(word_step) + 17'd1;
+
+    always_comb begin
+      lag_after_word          = lag[s];
+      position_after_word     = position[s];
+      position_tag_after_word = position_tag[s];
+      if (tracked && word_here) begin
+        position_tag_after_word = word_tag + 5'd1;
+        if (lag[s] == 2'd0) begin
+          position_after_word = line_after_word[16] ? 16'hFFFF : line_after_word[15:0];
+        end else if (in_oldest) begin
+          position_after_word = position[s] - 16'(word_step) - 16'd1;
+        end else if (lag[s] == 2'd1) begin
+          lag_after_word      = 2'd0;
+          position_after_word = 16'(word_tag) + 16'd1;
+        end else begin
+          lag_after_word      = lag[s] - 2'd1;
+          position_after_word = in_next ? next_lines - 16'(word_tag) - 16'd1 : '0;
+        end
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         expected_tag[s] <= '0;
         closed_once[s]  <= 1'b0;
         held[s]         <= 1'b0;
-        owed[s]         <= 1'b0;
-        owed_heard[s]   <= 1'b0;
-        heard[s]        <= 1'b0;
-        last_tag[s]     <= '0;
+        lag[s]          <= '0;
+        lost[s]         <= 1'b0;
+        position[s]     <= '0;
+        position_tag[s] <= '0;
       end else if (frame_start) begin
         expected_tag[s] <= '0;
         closed_once[s]  <= 1'b0;
         held[s]         <= 1'b0;
-        owed[s]         <= closed_once[s] && !held[s] && !accept_here;
-        owed_heard[s]   <= heard[s] || (word_here && !owing);
-        heard[s]        <= 1'b0;
-        if (word_here) last_tag[s] <= word_tag;
+        lag[s]          <= lag_after_word;
+        position[s]     <= position_after_word;
+        position_tag[s] <= position_tag_after_word;
+        if (frame_lines == '0) begin
+          // No frame ended
+        end else if (lag_after_word == 2'd0) begin
+          // Lines of the ending frame whose words have not come are owed
+          if (position_after_word < frame_lines) begin
+            lag[s]      <= 2'd1;
+            position[s] <= frame_lines - position_after_word;
+          end else begin
+            position[s]     <= '0;
+            position_tag[s] <= '0;
+          end
+        end else if (position_after_word == '0) begin
+          // Past its oldest frame: at line 0 of the next, which keeps its lag
+          position[s]     <= lag_after_word == 2'd1 ? frame_lines : old_lines[lag_after_word - 2'd2];
+          position_tag[s] <= '0;
+        end else if (lag_after_word == 2'(LAG_MAX)) begin
+          lost[s] <= 1'b1;
+        end else begin
+          lag[s] <= lag_after_word + 2'd1;
+        end
       end else begin
         if (close_here) begin
           if (closed_once[s]) expected_tag[s] <= expected_tag[s] + 1'b1;
@@ -241,9 +332,9 @@ module pqr_rate_control (
         end
         if (accept_here) held[s] <= 1'b1;
         else if (close_here) held[s] <= 1'b0;
-        if (word_here && (!owing || stale)) owed[s] <= 1'b0;
-        if (word_here && !owing) heard[s] <= 1'b1;
-        if (word_here) last_tag[s] <= word_tag;
+        lag[s]          <= lag_after_word;
+        position[s]     <= position_after_word;
+        position_tag[s] <= position_tag_after_word;
       end
     end
 
