@@ -127,14 +127,13 @@ module pqr_rate_control (
   always_ff @(posedge word_clk) word <= s_count_tdata;
 
   // Per-stripe state
-  // The coder returns each stripe's words in line order, so a stripe follows
-  // the line of the next word it can get. With lag 0 that line is in the
-  // frame being closed and position is its number. With lag L above 0 it is
-  // in the frame that ended L frame starts ago, whose length old_lines[L-1]
-  // holds, and position is the number of that frame's lines still to come.
-  // position_tag is the tag of that line in both cases. A stripe whose words
-  // would trail by more than LAG_MAX frames is lost: it drops every word
-  // until the next core reset.
+  // The coder returns each stripe's words in line order, so a stripe keeps
+  // its place in that order: lag L is 0 while its next word belongs to the
+  // frame being closed, else that word belongs to the frame that ended L
+  // frame starts ago. owed counts that frame's lines whose words are still
+  // to come (with lag 0, the lines closed so far), and owed_tag is the tag
+  // of the first of them. A stripe that would lag more than LAG_MAX frames
+  // is lost and drops every word until the next core reset.
   localparam int LAG_MAX = 3;
 
   logic [STRIPES-1:0][4:0]                expected_tag;
@@ -142,8 +141,8 @@ module pqr_rate_control (
   logic [STRIPES-1:0]                     held;
   logic [STRIPES-1:0][1:0]                lag;
   logic [STRIPES-1:0]                     lost;
-  logic [STRIPES-1:0][15:0]               position;
-  logic [STRIPES-1:0][4:0]                position_tag;
+  logic [STRIPES-1:0][15:0]               owed;
+  logic [STRIPES-1:0][4:0]                owed_tag;
   logic [15:0]                            frame_lines;
   logic [LAG_MAX-1:0][15:0]               old_lines;
   logic [STRIPES-1:0][BIAS_WIDTH-1:0]     bias;
@@ -161,15 +160,9 @@ module pqr_rate_control (
   logic                         held_after_close;
   logic                         closed_after_close;
   logic [ESTIMATE_WIDTH-1:0]    estimate_after_close;
-  logic [1:0]                   word_lag;
-  logic                         word_lost;
-  logic [15:0]                  word_position;
-  logic [4:0]                   word_step;
-  logic [15:0]                  next_lines;
-  logic                         in_oldest;
-  logic                         last_of_oldest;
-  logic                         in_next;
-  logic                         last_of_next;
+  logic [STRIPES-1:0]           word_here;
+  logic [STRIPES-1:0]           word_current;
+  logic [STRIPES-1:0]           word_discard;
   logic                         tracked;
   logic                         current;
   logic                         discard;
@@ -203,33 +196,12 @@ module pqr_rate_control (
     end
   end
 
-  // Which frame a word belongs to. Words of an old frame are never used:
-  // the word of its last line is discarded uncounted, the others are dropped.
-  // A word that does not fit the lines still to come of the oldest frame
-  // passes on to the next frame (the old frame's remaining words were lost).
-  always_comb begin
-    word_lag      = '0;
-    word_lost     = 1'b0;
-    word_position = '0;
-    word_step     = '0;
-    next_lines    = '0;
-    if (word_stripe_legal) begin
-      word_lag      = lag[word_stripe];
-      word_lost     = lost[word_stripe];
-      word_position = position[word_stripe];
-      word_step     = word_tag - position_tag[word_stripe];
-      if (lag[word_stripe] >= 2'd2) next_lines = old_lines[lag[word_stripe] - 2'd2];
-    end
-  end
-
-  assign in_oldest      = word_position[15:5] != '0 || word_step < word_position[4:0];
-  assign last_of_oldest = word_position == 16'(word_step) + 16'd1;
-  assign in_next        = next_lines[15:5] != '0 || word_tag < next_lines[4:0];
-  assign last_of_next   = next_lines == 16'(word_tag) + 16'd1;
-  assign tracked        = word_valid && word_stripe_legal && !closed && !word_lost;
-  assign current        = tracked && (word_lag == 2'd0 || (word_lag == 2'd1 && !in_oldest));
-  assign discard        = tracked && word_lag != 2'd0
-                       && (in_oldest ? last_of_oldest : word_lag != 2'd1 && in_next && last_of_next);
+  // Which frame a word belongs to (see each stripe below). Words of an old
+  // frame are never used: the word of its last line is discarded uncounted,
+  // the others are dropped.
+  assign tracked = word_valid && word_stripe_legal && !closed && !lost[word_stripe];
+  assign current = tracked && |(word_here & word_current);
+  assign discard = tracked && |(word_here & word_discard);
   assign accept   = current && word_tag == tag_after_close && !held_after_close;
   assign drop     = word_valid && !accept && !discard;
   assign new_bias = $signed({1'b0, word_count}) - $signed({6'b0, estimate_after_close});
@@ -251,40 +223,84 @@ module pqr_rate_control (
   for (genvar s = 0; s < STRIPES; s++) begin : g_stripe
     logic                      close_here;
     logic                      accept_here;
-    logic                      word_here;
     logic                      bias_clk;
     logic                      estimate_clk;
     logic [BIAS_WIDTH-1:0]     stripe_bias;
     logic [ESTIMATE_WIDTH-1:0] stripe_estimate;
 
-    logic [1:0]                lag_after_word;
-    logic [15:0]               position_after_word;
-    logic [4:0]                position_tag_after_word;
-    logic [16:0]               line_after_word;
+    assign close_here   = close_valid && close_stripe == 3'(s);
+    assign accept_here  = accept && word_stripe == 3'(s);
+    assign word_here[s] = word_valid && word_stripe == 3'(s);
 
-    assign close_here  = close_valid && close_stripe == 3'(s);
-    assign accept_here = accept && word_stripe == 3'(s);
-    assign word_here   = word_valid && word_stripe == 3'(s);
+    // Place of the word
+    // A word with tag t belongs to the first owed line of the oldest frame
+    // whose tag is t. If there is none, that frame's remaining words were
+    // lost and the word belongs to the next frame, from its line 0.
+    logic [4:0]  step;
+    logic        fits;
+    logic        last;
+    logic [15:0] next_length;
+    logic        fits_next;
+    logic        last_next;
+    logic [4:0]  closed_count;
+    logic [4:0]  closed_first;
+    logic [4:0]  close_lead;
+    logic [15:0] closes;
+    logic        moved;
 
-    // The line after the word's, in the frame being closed, held at 65535
-    assign line_after_word = 17'(position[s]) + 17'(word_step) + 17'd1;
+    assign step        = word_tag - owed_tag[s];
+    assign fits      = owed[s][15:5] != '0 || step < owed[s][4:0];
+    assign last        = owed[s][15:5] == '0 && owed[s][4:0] == step + 5'd1;
+    assign next_length = lag[s] == 2'd3 ? old_lines[1] : old_lines[0];
+    assign fits_next = next_length[15:5] != '0 || word_tag < next_length[4:0];
+    assign last_next   = next_length[15:5] == '0 && next_length[4:0] == word_tag + 5'd1;
+
+    assign word_current[s] = lag[s] == 2'd0 || (lag[s] == 2'd1 && !fits);
+    assign word_discard[s] = lag[s] != 2'd0 && (fits ? last : lag[s] != 2'd1 && fits_next && last_next);
+
+    // Lines this stripe has closed in the frame. Stripes close a line fits
+    // a few cycles of stripe 0, so its tag tells the difference.
+    assign closed_count = closed_once[s] ? expected_tag[s] + 5'd1 : 5'd0;
+    assign closed_first = closed_once[0] ? expected_tag[0] + 5'd1 : 5'd0;
+    assign close_lead   = closed_count - closed_first;
+    assign closes       = close_lead == 5'd1  ? frame_lines + 16'd1 :
+                          close_lead == 5'd31 ? frame_lines - 16'd1 : frame_lines;
+
+    assign moved = tracked && word_here[s];
+
+    // Next place, before a frame start
+    logic [1:0]  lag_next;
+    logic [15:0] owed_next;
+    logic [4:0]  owed_tag_next;
+    logic        owing_next;
 
     always_comb begin
-      lag_after_word          = lag[s];
-      position_after_word     = position[s];
-      position_tag_after_word = position_tag[s];
-      if (tracked && word_here) begin
-        position_tag_after_word = word_tag + 5'd1;
+      lag_next      = lag[s];
+      owed_next     = owed[s];
+      owed_tag_next = owed_tag[s];
+      owing_next    = owed[s] != '0;
+      if (moved) begin
+        owed_tag_next = word_tag + 5'd1;
         if (lag[s] == 2'd0) begin
-          position_after_word = line_after_word[16] ? 16'hFFFF : line_after_word[15:0];
-        end else if (in_oldest) begin
-          position_after_word = position[s] - 16'(word_step) - 16'd1;
+          owed_next  = fits ? owed[s] - 16'(step) - 16'd1 : '0;
+          owing_next = fits && !last;
+        end else if (fits && !last) begin
+          owed_next = owed[s] - 16'(step) - 16'd1;
+        end else if (fits || (lag[s] != 2'd1 && (last_next || !fits_next))) begin
+          // Past the frame's last line, so at line 0 of the next
+          lag_next      = lag[s] - (fits ? 2'd1 : 2'd2);
+          owed_tag_next = '0;
+          if (lag[s] == 2'd3 && !fits) owed_next = old_lines[0];
+          else if (lag[s] == 2'd1 || !fits) owed_next = closes;
+          else owed_next = next_length;
+          owing_next = 1'b1;
         end else if (lag[s] == 2'd1) begin
-          lag_after_word      = 2'd0;
-          position_after_word = 16'(word_tag) + 16'd1;
+          lag_next   = 2'd0;
+          owed_next  = closes > 16'(word_tag) ? closes - 16'(word_tag) - 16'd1 : '0;
+          owing_next = frame_lines[15:5] != '0 || frame_lines[4:0] > word_tag + 5'd1;
         end else begin
-          lag_after_word      = lag[s] - 2'd1;
-          position_after_word = in_next ? next_lines - 16'(word_tag) - 16'd1 : '0;
+          lag_next  = lag[s] - 2'd1;
+          owed_next = next_length - 16'(word_tag) - 16'd1;
         end
       end
     end
@@ -296,34 +312,29 @@ module pqr_rate_control (
         held[s]         <= 1'b0;
         lag[s]          <= '0;
         lost[s]         <= 1'b0;
-        position[s]     <= '0;
-        position_tag[s] <= '0;
+        owed[s]         <= '0;
+        owed_tag[s]     <= '0;
       end else if (frame_start) begin
         expected_tag[s] <= '0;
         closed_once[s]  <= 1'b0;
         held[s]         <= 1'b0;
-        lag[s]          <= lag_after_word;
-        position[s]     <= position_after_word;
-        position_tag[s] <= position_tag_after_word;
+        lag[s]          <= lag_next;
+        owed[s]         <= owed_next;
+        owed_tag[s]     <= owed_tag_next;
         if (frame_lines == '0) begin
           // No frame ended
-        end else if (lag_after_word == 2'd0) begin
-          // Lines of the ending frame whose words have not come are owed
-          if (position_after_word < frame_lines) begin
-            lag[s]      <= 2'd1;
-            position[s] <= frame_lines - position_after_word;
+        end else if (lag_next == 2'd0) begin
+          // The ending frame's lines whose words have not come are owed
+          if (owing_next) begin
+            lag[s] <= 2'd1;
           end else begin
-            position[s]     <= '0;
-            position_tag[s] <= '0;
+            owed[s]     <= '0;
+            owed_tag[s] <= '0;
           end
-        end else if (position_after_word == '0) begin
-          // Past its oldest frame: at line 0 of the next, which keeps its lag
-          position[s]     <= lag_after_word == 2'd1 ? frame_lines : old_lines[lag_after_word - 2'd2];
-          position_tag[s] <= '0;
-        end else if (lag_after_word == 2'(LAG_MAX)) begin
+        end else if (lag_next == 2'(LAG_MAX)) begin
           lost[s] <= 1'b1;
         end else begin
-          lag[s] <= lag_after_word + 2'd1;
+          lag[s] <= lag_next + 2'd1;
         end
       end else begin
         if (close_here) begin
@@ -332,9 +343,9 @@ module pqr_rate_control (
         end
         if (accept_here) held[s] <= 1'b1;
         else if (close_here) held[s] <= 1'b0;
-        lag[s]          <= lag_after_word;
-        position[s]     <= position_after_word;
-        position_tag[s] <= position_tag_after_word;
+        lag[s]      <= lag_next;
+        owed[s]     <= lag_next == 2'd0 && close_here ? owed_next + 16'd1 : owed_next;
+        owed_tag[s] <= owed_tag_next;
       end
     end
 
