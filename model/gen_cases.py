@@ -8,7 +8,7 @@ import sys
 import tempfile
 
 from pqr_model import COUNT_MASK, EARLY, LATE, NEVER, STRIPES, WRONG_TAG, Config, exact_coder, run_frame
-from scene import make_scene, stream_order
+from scene import gradient_scene, make_scene, stream_order
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(REPOSITORY, "tests", "cases")
@@ -62,6 +62,11 @@ def late_coder(ny):
     def coder(y, s, estimate):
         return LATE, COUNT_MASK if y == ny - 1 else 0
     return coder
+
+
+def unused_coder(y, s, estimate):
+    """Every count comes back too late to be used and reads all-ones."""
+    return LATE, COUNT_MASK
 
 
 def stripe0_line1_missing_coder(y, s, estimate):
@@ -132,11 +137,21 @@ CASE_LIST = [
     # The close of line 2 finds no count and sets COUNT_MISSING bit 0, once.
     ("missing_count", Config(8, 4, 4, 3, 13, -1, 3, 6, 2, True, 60),
      dict(seed=18), stripe0_line1_missing_coder),
+    # A smooth scene whose estimate steps every stripe down a limit a line,
+    # with all-ones counts that are never used. Any of them taken as a count
+    # would raise the next limit instead.
+    ("unused_counts_ny4", Config(8, 4, 4, 3, 13, -1, 3, 6, 8, True, 100),
+     dict(seed=20, gradient=True), unused_coder),
+    ("unused_counts_ny5", Config(8, 4, 5, 3, 13, -1, 3, 6, 8, True, 100),
+     dict(seed=20, gradient=True), unused_coder),
 ]
 
 
 def build_case(config, scene_options):
     options = dict(scene_options)
+    if options.pop("gradient", False):
+        scene = gradient_scene(STRIPES * config.ns, config.ny, config.nz, ns=config.ns, **options)
+        return stream_order(scene, config.ns)
     if callable(options.get("activity")):
         options["activity"] = options["activity"](config.ny)
     scene = make_scene(STRIPES * config.ns, config.ny, config.nz, **options)

@@ -93,6 +93,25 @@ def make_scene(columns, lines, bands, seed, endmembers=4, noise=60, activity=Non
     return scene
 
 
+def gradient_scene(columns, lines, bands, seed, ns, noise=40):
+    """scene[y][x][z], 16-bit unsigned: an offset and a slow gradient along
+    x and y for each stripe and band, plus uniform noise within +-noise."""
+    generator = SplitMix(seed)
+    stripes = columns // ns
+    planes = [[(generator.between(8000, 50000), generator.between(-24, 24), generator.between(-24, 24))
+               for _ in range(bands)] for _ in range(stripes)]
+    scene = []
+    for y in range(lines):
+        line = []
+        for x in range(columns):
+            s, column = divmod(x, ns)
+            line.append([min(max(offset + column * slope_x + y * slope_y
+                                 + generator.between(-noise, noise), 0), S_MAX)
+                         for offset, slope_x, slope_y in planes[s]])
+        scene.append(line)
+    return scene
+
+
 def add_steps(scene, columns, lines):
     # a bright bar, a dark bar and a brighter lower half
     for y in range(lines):

@@ -329,6 +329,14 @@ class CountReturn(unittest.TestCase):
         self.assertEqual(result.limits_register,
                          sum(m << 5 * s for s, m in enumerate(result.limits[3])))
 
+    def test_unused_counts_step_down(self):
+        # Taken as a count, any all-ones word would raise a limit instead
+        for name, ny in (("unused_counts_ny4", 4), ("unused_counts_ny5", 5)):
+            _, _, result = frame(name)
+            self.assertEqual(result.limits, [[8 - y] * STRIPES for y in range(ny)])
+            self.assertEqual(result.count_drops, STRIPES * (ny - 1))
+            self.assertEqual(result.count_missing, 0b111111)
+
     def test_limits_follow_decisions(self):
         _, _, result = frame("rate_control")
         for y in range(1, len(result.limits)):
