@@ -611,12 +611,14 @@ module pqr_tb;
     else errors++;
   endfunction
 
-  // Limit field of the first index word of lines 0 to 2 of each stripe, -1 until it leaves
-  int seen_limit [FRAMES_MAX][3][6];
+  // Limit field of the first index word of lines 0 to LIMIT_LINES - 1 of each stripe, -1 until it leaves
+  localparam int LIMIT_LINES = 8;
+  int seen_limit [FRAMES_MAX][LIMIT_LINES][6];
 
   function automatic void note_limit(int frame, int number, logic [4:0] limit);
     int line_length = frame_ns[frame] * frame_nz[frame];
-    if (number / 6 % line_length == 0 && number / 6 / line_length < 3) seen_limit[frame][number / 6 / line_length][number % 6] = int'(limit);
+    if (number / 6 % line_length == 0 && number / 6 / line_length < LIMIT_LINES)
+      seen_limit[frame][number / 6 / line_length][number % 6] = int'(limit);
   endfunction
 
   // Sink ready patterns
@@ -1199,7 +1201,7 @@ module pqr_tb;
     frame_full_rate[frame] = 0;
     frame_carry[frame] = 0;
     frame_lag[frame] = 0;
-    for (int line = 0; line < 3; line++)
+    for (int line = 0; line < LIMIT_LINES; line++)
       for (int stripe = 0; stripe < 6; stripe++) seen_limit[frame][line][stripe] = -1;
     frame_index_mask[frame] = index_mask;
     frame_first_index[frame] = 0;
@@ -2629,6 +2631,28 @@ module pqr_tb;
     return text;
   endfunction
 
+  // Limits of lines 0 to LIMIT_LINES - 1 of every stripe against the model, listed once when the stripes agree
+  function automatic string check_line_limits(int frame, string what);
+    int lines = frame_ny[frame] < LIMIT_LINES ? frame_ny[frame] : LIMIT_LINES;
+    int expected;
+    bit same = 1;
+    string text = "m";
+    string each = "";
+    for (int line = 0; line < lines; line++) begin
+      each = {each, line > 0 ? ", " : "", $sformatf("line %0d m", line)};
+      for (int stripe = 0; stripe < 6; stripe++) begin
+        expected = int'(index_expect[frame_index_base[frame] + 6 * line * frame_ns[frame] * frame_nz[frame] + stripe][23:19]);
+        if (seen_limit[frame][line][stripe] != expected)
+          fail($sformatf("%s: line %0d of stripe %0d carries m = %0d, the model gives %0d", what, line, stripe,
+                         seen_limit[frame][line][stripe], expected));
+        if (seen_limit[frame][line][stripe] != seen_limit[frame][line][0]) same = 0;
+        each = {each, $sformatf(" %0d", seen_limit[frame][line][stripe])};
+      end
+      text = {text, $sformatf(" %0d", seen_limit[frame][line][0])};
+    end
+    return same ? {text, " on every stripe"} : each;
+  endfunction
+
   // Clear COUNT_MISSING early in line 0 of a frame, after the closes of the frame before
   task automatic clear_missing_in_line0(input int frame, input string what, output logic [5:0] earlier);
     logic [31:0] data;
@@ -2815,6 +2839,86 @@ module pqr_tb;
     report("lost words", $sformatf("tag %0d owed and never returned, COUNT_DROPS unchanged, COUNT_MISSING clear after both frames", owed));
   endtask
 
+  // Four frames back to back with every count word returned lag_halves half lines after the last index
+  // word of its line, across frame starts, and the words still lagging after the last frame returned
+  // once it has left. Every count is all-ones, so a word taken for a count of the frame it arrives in
+  // raises the next limit. Every frame must match the model with its counts unused, every close from
+  // line 1 on must set COUNT_MISSING, and COUNT_DROPS must grow by the model's late words, all but
+  // those of each frame's last line. With read_line0_drops, COUNT_DROPS is also read in the second
+  // frame after the first frame's line-0 words came and before its line-1 words.
+  task automatic run_lagging_frames(input string name, input int lag_halves, input bit read_line0_drops, input string group);
+    string what = $sformatf("four %s frames with the coder %0d.%0d lines late", name, lag_halves / 2, 5 * (lag_halves % 2));
+    int frames [4];
+    counters_t baseline;
+    logic [5:0] earlier, missing;
+    logic [31:0] data;
+    int drops, line0_drops = -1;
+    longint limit;
+    string text;
+    set_stalls(0, 0, 0, 0, 1);
+    dma_latency = 8;
+    foreach (frames[order]) begin
+      load_case(name, frames[order]);
+      if (frames[order] < 0) return;
+      frame_case[frames[order]] = $sformatf("%s, frame %0d", name, order + 1);
+      frame_lag[frames[order]] = 3 * lag_halves * frame_ns[frames[order]] * frame_nz[frames[order]];
+      frame_full_rate[frames[order]] = 1;
+    end
+    configure(frames[0], 1);
+    write_register(REG_STATUS, 32'h0000_3F00);
+    read_counters(baseline);
+    foreach (frames[order]) start_frame(frames[order]);
+
+    for (int order = 1; order < 4; order++) begin
+      clear_missing_in_line0(frames[order], what, earlier);
+      if (earlier != 6'h3F)
+        fail($sformatf("%s: COUNT_MISSING reads %b after the closes of frame %0d, expected 111111", what, earlier, order));
+
+      // The frame before has left, and is summed up while this one runs
+      while (!frame_done(frames[order - 1], 0)) @(posedge clk);
+      frame_summary(frames[order - 1]);
+      text = check_line_limits(frames[order - 1], $sformatf("%s, frame %0d", what, order));
+      report(group, $sformatf("frame %0d: %s, COUNT_MISSING %b after its closes", order, text, earlier));
+
+      // The first frame's six line-0 words, dropped as late
+      if (order == 1 && read_line0_drops) begin
+        limit = cycle + 4000;
+        while (frame_counts_sent[frames[0]] < 6 && cycle < limit) @(posedge clk);
+        repeat (8) @(posedge clk);
+        read_register(REG_COUNT_DROPS, data);
+        if (frame_counts_sent[frames[0]] != 6)
+          fail($sformatf("bench: %s: COUNT_DROPS read with %0d words of the first frame returned, expected 6", what,
+                         frame_counts_sent[frames[0]]));
+        line0_drops = int'(data) - baseline.drops;
+        if (line0_drops != 6)
+          fail($sformatf("%s: COUNT_DROPS up by %0d after the first frame's line-0 words, expected 6", what, line0_drops));
+        report(group, $sformatf("frame 2: COUNT_DROPS up by %0d between the first frame's line-0 and line-1 words", line0_drops));
+      end
+
+      read_missing_after_line1(frames[order], what, missing);
+      if (missing != 6'h3F)
+        fail($sformatf("%s: the line-1 close of frame %0d leaves COUNT_MISSING %b, expected 111111", what, order + 1, missing));
+      report(group, $sformatf("frame %0d: COUNT_MISSING %b after its line-1 close", order + 1, missing));
+    end
+    wait_frame(frames[3]);
+    frame_summary(frames[3]);
+    report(group, $sformatf("frame 4: %s", check_line_limits(frames[3], {what, ", frame 4"})));
+
+    foreach (frames[order]) begin
+      if (order > 0 && frame_first_taken[frames[order]] != frame_last_taken[frames[order - 1]] + 1)
+        fail($sformatf("%s: frame %0d started %0d cycles after the last sample of the frame before, expected 1", what, order + 1,
+                       frame_first_taken[frames[order]] - frame_last_taken[frames[order - 1]]));
+      if (frame_counts_sent[frames[order]] != 6 * frame_ny[frames[order]])
+        fail($sformatf("bench: %s: %0d count words of frame %0d returned, expected %0d", what, frame_counts_sent[frames[order]],
+                       order + 1, 6 * frame_ny[frames[order]]));
+    end
+    drops = baseline.drops + 4 * int'(frame_config[frames[0]][8]);
+    check_after(what, drops, drops, baseline.sof, baseline.frames + 4, int'(frame_config[frames[0]][9]), frame_config[frames[3]][10]);
+    read_register(REG_COUNT_DROPS, data);
+    report(group, $sformatf("frames back to back, every count word returned, COUNT_DROPS up by %0d, the model's late words %0d",
+                            int'(data) - baseline.drops, drops - baseline.drops));
+  endtask
+
   // Main sequence
   initial begin : main
     string test = "workload";
@@ -2853,6 +2957,9 @@ module pqr_tb;
       "late_coder": test_late_coder();
       "late_last_lines": test_late_last_lines();
       "lost_last_words": test_lost_last_words();
+      "lagging_frames": run_lagging_frames("unused_counts_ny4", 9, 0, "lagging");
+      "lagging_frames_ny5": run_lagging_frames("unused_counts_ny5", 11, 0, "lagging ny5");
+      "lagging_drops": run_lagging_frames("unused_counts_ny4", 7, 1, "lagging drops");
       default: fail({"unknown test ", names[number]});
     endcase
     repeat (20) @(posedge clk);
