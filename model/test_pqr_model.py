@@ -329,6 +329,15 @@ class CountReturn(unittest.TestCase):
         self.assertEqual(result.limits_register,
                          sum(m << 5 * s for s, m in enumerate(result.limits[3])))
 
+    def test_exact_counts_change_no_limit(self):
+        # The bench checks rate_hold run after a frame with no word, where
+        # every count is dropped, against rate_hold's own data.
+        config, samples, result = frame("rate_hold")
+        unused = run_frame(config, samples, lambda y, s, estimate: (LATE, estimate))
+        self.assertEqual(unused.index_words, result.index_words)
+        self.assertEqual(unused.count_missing, 0b111111)
+        self.assertEqual(result.count_missing, 0)
+
     def test_unused_counts_step_down(self):
         # Taken as a count, any all-ones word would raise a limit instead
         for name, ny in (("unused_counts_ny4", 4), ("unused_counts_ny5", 5)):

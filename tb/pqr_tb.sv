@@ -1652,10 +1652,37 @@ module pqr_tb;
   task automatic test_rate();
     int frame;
     logic [31:0] data;
+    counters_t baseline;
     set_stalls(0, 0, 0, 0, 1);
     run_case("rate_fast", 1);
     run_case("rate_open", 1);
-    run_case("rate_hold", 1);
+
+    // rate_open returned no word, so from here on each stripe takes every frame's words for those of the
+    // frame before. All of rate_hold's words are dropped and no close uses a count. Its counts equal
+    // its estimates, so the model's limits are the same whether they are used or not.
+    load_case("rate_hold", frame);
+    if (frame < 0) return;
+    frame_case[frame] = "rate_hold after rate_open";
+    configure(frame, 1);
+    write_register(REG_STATUS, 32'h0000_3F00);
+    read_counters(baseline);
+    frame_full_rate[frame] = 1;
+    start_frame(frame);
+    wait_frame(frame);
+    check_after("rate_hold after rate_open", baseline.drops + 6 * frame_ny[frame], baseline.drops + 6 * frame_ny[frame], baseline.sof,
+                baseline.frames + 1, 6'h3F, frame_config[frame][10]);
+    frame_summary(frame);
+    void'(check_line_limits(frame, "rate_hold after rate_open"));
+    read_register(REG_COUNT_DROPS, data);
+    report("after silence", $sformatf("frame after one with no word: COUNT_DROPS up by %0d of its %0d words, COUNT_MISSING 111111, limits as with no count",
+                                      int'(data) - baseline.drops, 6 * frame_ny[frame]));
+
+    // Only a core reset puts the stripes back in step with the coder
+    pulse_core(4, 0.5 * clk_period, 0.5 * clk_period);
+    load_case("rate_hold", frame);
+    check_flushed("core reset after rate_open");
+    run_after_reset(frame, 1, "rate_hold after a core reset");
+    report("after silence", "core reset, then rate_hold with every count used and none dropped");
     set_stalls(200, 200, 200, 200, 30);
     dma_latency = 1 + pick(30);
     load_case("rate_control", frame);
