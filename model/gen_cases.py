@@ -140,6 +140,10 @@ CASE_LIST = [
     # A smooth scene whose estimate steps every stripe down a limit a line,
     # with all-ones counts that are never used. Any of them taken as a count
     # would raise the next limit instead.
+    ("unused_counts_ny2", Config(8, 4, 2, 3, 13, -1, 3, 6, 8, True, 100),
+     dict(seed=20, gradient=True), unused_coder),
+    ("unused_counts_ny3", Config(8, 4, 3, 3, 13, -1, 3, 6, 8, True, 100),
+     dict(seed=20, gradient=True), unused_coder),
     ("unused_counts_ny4", Config(8, 4, 4, 3, 13, -1, 3, 6, 8, True, 100),
      dict(seed=20, gradient=True), unused_coder),
     ("unused_counts_ny5", Config(8, 4, 5, 3, 13, -1, 3, 6, 8, True, 100),

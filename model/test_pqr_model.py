@@ -340,7 +340,8 @@ class CountReturn(unittest.TestCase):
 
     def test_unused_counts_step_down(self):
         # Taken as a count, any all-ones word would raise a limit instead
-        for name, ny in (("unused_counts_ny4", 4), ("unused_counts_ny5", 5)):
+        for ny in range(2, 6):
+            name = f"unused_counts_ny{ny}"
             _, _, result = frame(name)
             self.assertEqual(result.limits, [[8 - y] * STRIPES for y in range(ny)])
             self.assertEqual(result.count_drops, STRIPES * (ny - 1))

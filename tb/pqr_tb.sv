@@ -2866,16 +2866,19 @@ module pqr_tb;
     report("lost words", $sformatf("tag %0d owed and never returned, COUNT_DROPS unchanged, COUNT_MISSING clear after both frames", owed));
   endtask
 
-  // Four frames back to back with every count word returned lag_halves half lines after the last index
-  // word of its line, across frame starts, and the words still lagging after the last frame returned
-  // once it has left. Every count is all-ones, so a word taken for a count of the frame it arrives in
-  // raises the next limit. Every frame must match the model with its counts unused, every close from
-  // line 1 on must set COUNT_MISSING, and COUNT_DROPS must grow by the model's late words, all but
-  // those of each frame's last line. With read_line0_drops, COUNT_DROPS is also read in the second
-  // frame after the first frame's line-0 words came and before its line-1 words.
-  task automatic run_lagging_frames(input string name, input int lag_halves, input bit read_line0_drops, input string group);
-    string what = $sformatf("four %s frames with the coder %0d.%0d lines late", name, lag_halves / 2, 5 * (lag_halves % 2));
-    int frames [4];
+  // Frames back to back with every count word returned lag_halves half lines after the last index word
+  // of its line, across frame starts, and the words still lagging after the last frame returned once it
+  // has left. Frames from the third on run case later, applied while the second runs. Every count is
+  // all-ones, so a word taken for a count of the frame it arrives in raises the next limit. Every frame
+  // must match the model with its counts unused, every close from line 1 on must set COUNT_MISSING,
+  // and COUNT_DROPS must grow by the model's late words, all but those of each frame's last line. A
+  // stripe made to lag a fourth frame drops those too. With read_line0_drops, COUNT_DROPS is also read
+  // in the second frame after the first frame's line-0 words came and before its line-1 words.
+  task automatic run_lagging_frames(input string name, input string later, input int count, input int lag_halves,
+                                    input bit read_line0_drops, input bit lost, input string group);
+    string what = $sformatf("%0d frames of %s with the coder %0d.%0d lines late", count, name == later ? name : {name, " and ", later},
+                            lag_halves / 2, 5 * (lag_halves % 2));
+    int frames [];
     counters_t baseline;
     logic [5:0] earlier, missing;
     logic [31:0] data;
@@ -2884,10 +2887,11 @@ module pqr_tb;
     string text;
     set_stalls(0, 0, 0, 0, 1);
     dma_latency = 8;
+    frames = new[count];
     foreach (frames[order]) begin
-      load_case(name, frames[order]);
+      load_case(order < 2 ? name : later, frames[order]);
       if (frames[order] < 0) return;
-      frame_case[frames[order]] = $sformatf("%s, frame %0d", name, order + 1);
+      frame_case[frames[order]] = $sformatf("%s, frame %0d", order < 2 ? name : later, order + 1);
       frame_lag[frames[order]] = 3 * lag_halves * frame_ns[frames[order]] * frame_nz[frames[order]];
       frame_full_rate[frames[order]] = 1;
     end
@@ -2896,10 +2900,11 @@ module pqr_tb;
     read_counters(baseline);
     foreach (frames[order]) start_frame(frames[order]);
 
-    for (int order = 1; order < 4; order++) begin
+    for (int order = 1; order < count; order++) begin
       clear_missing_in_line0(frames[order], what, earlier);
       if (earlier != 6'h3F)
         fail($sformatf("%s: COUNT_MISSING reads %b after the closes of frame %0d, expected 111111", what, earlier, order));
+      if (order == 1 && later != name) configure(frames[2], 1);
 
       // The frame before has left, and is summed up while this one runs
       while (!frame_done(frames[order - 1], 0)) @(posedge clk);
@@ -2927,23 +2932,39 @@ module pqr_tb;
         fail($sformatf("%s: the line-1 close of frame %0d leaves COUNT_MISSING %b, expected 111111", what, order + 1, missing));
       report(group, $sformatf("frame %0d: COUNT_MISSING %b after its line-1 close", order + 1, missing));
     end
-    wait_frame(frames[3]);
-    frame_summary(frames[3]);
-    report(group, $sformatf("frame 4: %s", check_line_limits(frames[3], {what, ", frame 4"})));
+    wait_frame(frames[count - 1]);
+    frame_summary(frames[count - 1]);
+    report(group, $sformatf("frame %0d: %s", count, check_line_limits(frames[count - 1], $sformatf("%s, frame %0d", what, count))));
 
+    drops = baseline.drops;
     foreach (frames[order]) begin
-      if (order > 0 && frame_first_taken[frames[order]] != frame_last_taken[frames[order - 1]] + 1)
+      if (order > 0 && order != 2 && frame_first_taken[frames[order]] != frame_last_taken[frames[order - 1]] + 1)
         fail($sformatf("%s: frame %0d started %0d cycles after the last sample of the frame before, expected 1", what, order + 1,
                        frame_first_taken[frames[order]] - frame_last_taken[frames[order - 1]]));
       if (frame_counts_sent[frames[order]] != 6 * frame_ny[frames[order]])
         fail($sformatf("bench: %s: %0d count words of frame %0d returned, expected %0d", what, frame_counts_sent[frames[order]],
                        order + 1, 6 * frame_ny[frames[order]]));
+      drops += int'(frame_config[frames[order]][8]) + (lost ? 6 : 0);
     end
-    drops = baseline.drops + 4 * int'(frame_config[frames[0]][8]);
-    check_after(what, drops, drops, baseline.sof, baseline.frames + 4, int'(frame_config[frames[0]][9]), frame_config[frames[3]][10]);
+    check_after(what, drops, drops, baseline.sof, baseline.frames + count, int'(frame_config[frames[0]][9]),
+                frame_config[frames[count - 1]][10]);
     read_register(REG_COUNT_DROPS, data);
-    report(group, $sformatf("frames back to back, every count word returned, COUNT_DROPS up by %0d, the model's late words %0d",
-                            int'(data) - baseline.drops, drops - baseline.drops));
+    report(group, $sformatf("frames back to back, every count word returned, COUNT_DROPS up by %0d, expected %0d", int'(data) - baseline.drops,
+                            drops - baseline.drops));
+  endtask
+
+  // Five two-line frames with the coder six and a half lines late. At the fifth frame's start every
+  // stripe still owes the first frame's last line and would lag a fourth frame, so it drops every word
+  // from then on, the last lines' words too. A core reset puts it back in step: the next frame, with
+  // every count returned early, drops none.
+  task automatic test_lagging_lost();
+    int frame;
+    run_lagging_frames("unused_counts_ny2", "unused_counts_ny2", 5, 13, 0, 1, "lagging lost");
+    pulse_core(4, 0.5 * clk_period, 0.5 * clk_period);
+    load_case("min_ny3", frame);
+    check_flushed("core reset after a lost coder");
+    run_after_reset(frame, 1, "min_ny3 after a core reset");
+    report("lagging lost", "core reset, then a frame with every count used and none dropped");
   endtask
 
   // Main sequence
@@ -2984,9 +3005,11 @@ module pqr_tb;
       "late_coder": test_late_coder();
       "late_last_lines": test_late_last_lines();
       "lost_last_words": test_lost_last_words();
-      "lagging_frames": run_lagging_frames("unused_counts_ny4", 9, 0, "lagging");
-      "lagging_frames_ny5": run_lagging_frames("unused_counts_ny5", 11, 0, "lagging ny5");
-      "lagging_drops": run_lagging_frames("unused_counts_ny4", 7, 1, "lagging drops");
+      "lagging_frames": run_lagging_frames("unused_counts_ny4", "unused_counts_ny4", 4, 9, 0, 0, "lagging");
+      "lagging_frames_ny5": run_lagging_frames("unused_counts_ny5", "unused_counts_ny5", 4, 11, 0, 0, "lagging ny5");
+      "lagging_drops": run_lagging_frames("unused_counts_ny4", "unused_counts_ny4", 4, 7, 1, 0, "lagging drops");
+      "lagging_lengths": run_lagging_frames("unused_counts_ny4", "unused_counts_ny3", 4, 13, 0, 0, "lagging lengths");
+      "lagging_lost": test_lagging_lost();
       default: fail({"unknown test ", names[number]});
     endcase
     repeat (20) @(posedge clk);
