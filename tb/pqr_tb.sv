@@ -1652,7 +1652,7 @@ module pqr_tb;
   task automatic test_rate();
     int frame;
     logic [31:0] data;
-    counters_t baseline;
+    counters_t baseline, between;
     set_stalls(0, 0, 0, 0, 1);
     run_case("rate_fast", 1);
     run_case("rate_open", 1);
@@ -1673,9 +1673,10 @@ module pqr_tb;
                 baseline.frames + 1, 6'h3F, frame_config[frame][10]);
     frame_summary(frame);
     void'(check_line_limits(frame, "rate_hold after rate_open"));
-    read_register(REG_COUNT_DROPS, data);
-    report("after silence", $sformatf("frame after one with no word: COUNT_DROPS up by %0d of its %0d words, COUNT_MISSING 111111, limits as with no count",
-                                      int'(data) - baseline.drops, 6 * frame_ny[frame]));
+    read_counters(between);
+    read_register(REG_STATUS, data);
+    report("after silence", $sformatf("frame after one with no word: COUNT_DROPS up by %0d of its %0d words, COUNT_MISSING %b, limits as with no count",
+                                      between.drops - baseline.drops, 6 * frame_ny[frame], data[13:8]));
 
     // Only a core reset puts the stripes back in step with the coder
     pulse_core(4, 0.5 * clk_period, 0.5 * clk_period);
