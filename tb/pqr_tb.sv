@@ -2968,6 +2968,15 @@ module pqr_tb;
     report("lagging lost", "core reset, then a frame with every count used and none dropped");
   endtask
 
+  // Six two-line frames with the coder five and a half lines late. At the starts of frames 4 to 6
+  // every stripe lags three frames, and the oldest one's last word comes half a line before the next
+  // start, so no stripe lags a fourth or is lost. Every line-0 word is dropped, late or with a wrong
+  // tag in the last frame, and no line-1 word is counted, so COUNT_DROPS grows by 6 a frame, 36 in all.
+  // A stripe lost at any of those starts would drop all 72 words.
+  task automatic test_lagging_three();
+    run_lagging_frames("unused_counts_ny2", "unused_counts_ny2", 6, 11, 0, 0, "lagging three");
+  endtask
+
   // Main sequence
   initial begin : main
     string test = "workload";
@@ -3011,6 +3020,7 @@ module pqr_tb;
       "lagging_drops": run_lagging_frames("unused_counts_ny4", "unused_counts_ny4", 4, 7, 1, 0, "lagging drops");
       "lagging_lengths": run_lagging_frames("unused_counts_ny4", "unused_counts_ny3", 4, 13, 0, 0, "lagging lengths");
       "lagging_lost": test_lagging_lost();
+      "lagging_three": test_lagging_three();
       default: fail({"unknown test ", names[number]});
     endcase
     repeat (20) @(posedge clk);
