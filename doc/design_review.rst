@@ -27,7 +27,9 @@ R25 were faults of the RTL, fixed and taken through a new layout run (run
 r28). R26 was a gap in the constraints: shift mode now times scan_en, and
 run r28 missed that setup, so the placement now builds the net as a tree.
 R27 showed that R24's fix held only for a coder less than a line late; the
-rule was changed and taken through run r30 with R26's tree.
+rule was changed and taken through run r30 with R26's tree. R28 showed that
+R27's rule still held only across one frame start, so each stripe now keeps
+its place in the coder's word stream over up to three ended frames.
 
 .. list-table::
    :header-rows: 1
@@ -363,8 +365,34 @@ rule was changed and taken through run r30 with R26's tree.
        the owing uncounted, any other is dropped. The first word out of
        that order is the new frame's and is judged. A stripe that heard
        no word of the old frame takes only the owed tag as the old
-       frame's.
+       frame's. Replaced by R28's rule.
      - Bench tests late_coder and late_last_lines (run frames) fail on
        the RTL before the fix and pass after it, at P_MAX 3 and 4;
        lost_last_words (run stall_pattern) loses every stripe's last
        word and catches sign-off's mutant 20.
+   * - R28
+     - Four frames of Ny 4 back to back with the coder returning every
+       word in line order 864 index words (4.5 lines) late, all counts
+       0xFFFFFF. At the second frame's start no word of the first had
+       come, so R27's rule took only the owed tag as old, and the first
+       frame's words of lines 0 to 2 were taken as the second frame's
+       counts: lines 2 and 3 ran at m = 8 and 9 in place of 6 and 5 from
+       the second frame on, and COUNT_DROPS read 24 in place of 72. With
+       the coder 3.5 lines late the limits held, but the old line-0 words
+       were held as new counts and not counted as drops.
+     - high
+     - Each stripe keeps its lag (0 to 3 ended frames), the lines still
+       owed of the oldest and the tag of the first of them, with the
+       lengths of the last three frames. A word belongs to the first owed
+       line with its tag; one that fits none passes on to the next frame.
+       A stripe that would lag a fourth frame drops every word until a
+       core reset. A frame with no word now looks like a coder a frame
+       late, so test_rate resets the core after rate_open.
+     - Bench tests lagging_frames (Ny 4), lagging_frames_ny5 (Ny 5, 5.5
+       lines late) and lagging_drops (3.5 lines late, COUNT_DROPS read in
+       the second frame) fail on the RTL before the fix and pass after
+       it, at P_MAX 3 and 4; lagging_lengths, lagging_lost and
+       lagging_three cover the kept lengths, the lost stripe and a lag
+       of exactly three frames, and kill sign-off's mutants of them (run
+       frames). test_rate shows rate_hold's words all dropped after
+       rate_open, then resets the core.

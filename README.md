@@ -97,10 +97,11 @@ utilization of standard cells and SRAMs, 3:2, that gives a core of
 on die_area_um2 in signoff/pqr.toml. From here an RTL change needs a reason
 from a report, a review or a failing test.
 
-Since then the rate controller has changed twice: at e283cf8 for review
+Since then the rate controller has changed three times: at e283cf8 for review
 cases R24 and R25 (bench tests count_frames and missing_clear), and at
-8463c52 for R27 (late_coder and late_last_lines), each shown by tests that
-fail on the RTL before the change. The outline stays the one fixed at RTL
+8463c52 for R27 (late_coder and late_last_lines), and at 140326d and
+7b3e77a for R28 (lagging_frames, lagging_frames_ny5 and lagging_drops),
+each shown by tests that fail on the RTL before the change. The outline stays the one fixed at RTL
 freeze.
 
 ## Status
