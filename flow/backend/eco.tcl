@@ -137,6 +137,7 @@ repair -setup -setup_margin 0.0 -skip_buffer_removal
 repair_hold $::env(HOLD_SLACK_MARGIN)
 repair -setup -setup_margin 0.0 -skip_buffer_removal
 puts "eco: [stubborn_hold $::env(HOLD_SLACK_MARGIN)] delay cells on stubborn hold endpoints"
+puts "eco: [strengthen_branches] buffers on the reset branches sized up"
 
 puts "eco: [adopt_trunk_nets] trunk nets without the rule take it"
 puts "eco: [reroute_trunk_nets] trunk nets to reroute whole"

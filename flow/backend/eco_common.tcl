@@ -301,6 +301,41 @@ proc reset_output_branches {} {
     return $made
 }
 
+# Reset assertion reaches an output through a branch, the register's clear
+# arc and its output wire. On run r30's database with the branches rooted at
+# the test-mode mux this left -0.017 ns at ss aged (scan_out[7]), where the
+# repairs had put a buf_2 between the mux and the branch buffer. So every
+# buffer from the mux down to a branch buffer is made at least a buf_8, and
+# the branch buffers buf_16.
+proc strengthen_branches {} {
+    set strong [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+    set strongest [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+    set sized 0
+    foreach inst [$::block getInsts] {
+        if {![regexp {^u_rst_(core|lite|bypass)_branch_\d+$} [$inst getName]]} continue
+        set synchronizer [regsub {_branch_\d+$} [$inst getName] ""]
+        if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__buf_16"} {
+            if {![$inst swapMaster $strongest]} { error "eco: [$inst getName] cannot become a buf_16" }
+            incr sized
+        }
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        for {set depth 0} {$depth < 64 && $driver ne "NULL"} {incr depth} {
+            set cell [$driver getInst]
+            if {[string match "$synchronizer/*" [$cell getName]]} break
+            set master [[$cell getMaster] getName]
+            if {![regexp {__(buf|clkbuf)_(\d+)$} $master -> kind drive]} {
+                error "eco: [$cell getName] ($master) stands between $synchronizer and [$inst getName]"
+            }
+            if {$drive < 8} {
+                if {![$cell swapMaster $strong]} { error "eco: [$cell getName] cannot become a buf_8" }
+                incr sized
+            }
+            set driver [[[$cell findITerm A] getNet] getFirstOutput]
+        }
+    }
+    return $sized
+}
+
 proc split_points {points limit} {
     if {[llength $points] <= $limit} {
         return [list $points]
