@@ -10,11 +10,14 @@ PLACED = build/flow/results/sky130hd/pqr/base/3_place.odb
 # Everything that CI runs
 # The function checks run beside the flow, and the placed checks, their bad
 # cases and the early run share the placed database, so they run together.
-# With the default NUM_CORES, CI never runs more than 12 threads.
+# With the default NUM_CORES, CI never runs more than 12 threads. CI places
+# the design as the layout does, so the placed checks judge the layout's own
+# placement. A lighter placement variant missed the reset paths by 0.004 ns
+# on the present RTL where the layout's placement passes them (run r34).
 CI_FUNCTION_CORES ?= 4
 CI_CHECK_CORES ?= 4
-CI_FLOW = $(MAKE) --no-print-directory -f flow/Makefile FLOW_VARIANT=ci
-CI_PLACED = build/flow/results/sky130hd/pqr/ci/3_place.odb
+CI_FLOW = $(FLOW)
+CI_PLACED = $(PLACED)
 
 ci: model cases grade
 	$(MAKE) --no-print-directory -j 4 ci-checks

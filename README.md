@@ -211,11 +211,9 @@ bad case, and `signoff run --early` runs on the placed database. CI runs at
 most 12 threads, and a run from a clean clone of commit 00b0860 took
 18 min 31 s, with an empty HOME, beside a detailed route on 10 threads.
 
-CI places the design in its own flow variant (build/flow/results/sky130hd/pqr/ci),
-whose global placement is not routability-driven and whose scan flops keep
-their drive strength, so that placement serves the checks only. The release
-placement (`make place`, which `make backend` starts from) keeps every quality
-setting.
+CI places the design as the layout does (`make place`, the base variant at
+NUM_CORES 8), so the placed checks judge the placement that the back end
+starts from.
 
 Other targets: `make place` (the flow to detailed placement in build/flow),
 `make function` (the function checks alone), `make layout` (clock tree,
