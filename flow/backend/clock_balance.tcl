@@ -325,7 +325,11 @@ proc balance_swap {ports lift cells light slew_limit} {
         foreach root $roots { balance_need $root $target }
         set undone_late 0
         dict for {name original} $::balance_swaps {
-            set node [[[ord::get_db_block] findInst $name] getName]
+            # The swap list keeps names without escapes, which findInst misses
+            # for bracketed instances (run r34's ECO), so STA finds those.
+            set inst [[ord::get_db_block] findInst $name]
+            if {$inst eq "NULL"} { set inst [sta::sta_to_db_inst [get_cells $name]] }
+            set node [$inst getName]
             if {![dict exists $::balance_needs $node]} continue
             if {$target - [dict get $::balance_needs $node] > $latest + 0.02} {
                 replace_cell $name $original
