@@ -35,6 +35,9 @@ r26  046e6b5, 67be884, clean     placement (stop)   -7.21   -229.2  n/a         
 r28  c6facd1, ccc7c3b, clean     whole sign-off     -3.315  -448.2  +0.111 (so)     0 (GRT)      0 deck      0.677 mm2
 r30  8463c52, ceeb76d, clean     whole sign-off     +0.017  0.00    +0.086 (so)     0 (GRT)      1 deck      0.693 mm2
 r31  00e7245, r30 routed db      whole sign-off     +0.024  0.00    +0.087 (so)     0 (GRT)      0 deck      0.693 mm2
+r32  3780be5, r30 routed db      whole sign-off     +0.023  0.00    +0.086 (so)     0 (GRT)      0 deck      0.694 mm2
+r33  272ccd0, r30 routed db      ECO, own checks    +0.023  n/a     +0.009 (eco)    0 (GRT)      n/a         n/a
+r34  7b3e77a, clean              ECO (stopped)      -0.483  n/a     n/a             0 (GRT)      0 router    n/a
 ===  ==========================  =================  ======  ======  ==============  ===========  ==========  ==========
 
 WNS is setup at ss_100C_1v60 with the aged grade set: with ideal clocks and
@@ -57,7 +60,9 @@ with scan_en's 5 ns in the flow, and at r28 from the whole sign-off run
 on the final database, where the worst setup is shift mode's on scan_en
 and func mode's worst is +0.241 ns (runs/r28_release.rst), and at r30 and
 r31 from the whole sign-off run on the final database
-(runs/r30_release.rst).
+(runs/r30_release.rst), at r32 likewise, at r33 from the ECO's last
+round and at r34 from the clock-tree database at ss fresh without the clear
+arcs (runs/r32_release.rst).
 Run r21 is the release run of release 1.0, from a
 clean checkout of f923be2. Run r14's are the ECO's first
 readings on the routed database, before its repairs. Overflow is the

@@ -55,8 +55,12 @@ row names another run: the RTL of 88c9734 synthesized, placed, clock-tree
 built, routed and taken through the ECO from a clean checkout of f923be2,
 judged by the whole sign-off run on the final database and by the
 project's own scripts on it. Rows that name run r30 or r31
-(runs/r30_release.rst) give the present RTL's figures: run r30 from
-8463c52 and ceeb76d, run r31 from 00e7245 on run r30's routed database.
+(runs/r30_release.rst) give the figures of the RTL before review case
+R28: run r30 from 8463c52 and ceeb76d, run r31 from 00e7245 on run r30's
+routed database. Runs r32 to r34 (runs/r32_release.rst) are described in
+Status; the present RTL (7b3e77a) has no signed-off or judged layout.
+The README's figures are those of the commits named; the present head
+adds the CI placement change, the clock-balance mend and documents.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -107,7 +111,7 @@ freeze.
 ## Status
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the review
-table (doc/design_review.rst, R1 to R27), the reference model and its
+table (doc/design_review.rst, R1 to R28), the reference model and its
 tests, the RTL at P_MAX = 3 (the smallest setting at which every weight
 memory serves, run r01), the self-checking testbench with mutants and
 coverage, the constraints and generated grade set, and the whole back
@@ -131,14 +135,21 @@ Open or listed, with reasons:
   was not found. What stands in is sign-off's equiv (final against
   synthesized netlist) and gatesim (the bench on both); no own check
   proves the present synthesized netlist against the RTL.
+- The present RTL (rate controller of 7b3e77a, review case R28) has no
+  judged layout. Run r34 (runs/r32_release.rst) placed, built the clock
+  tree and routed it from a clean clone (global route overflow 0, 0
+  router violations) and then stopped in the ECO's clock balance on a
+  lookup fault, mended at 122cbe0; the ECO started again was still
+  running when these figures were taken, so no sign-off run, hand-off
+  views or own checks exist for it. The figures above that name run r30
+  are of the RTL before R28.
 - Reset branches (own checks reset_paths and scan_sim, rows of
-  signoff/pending): run r30 misses the reset paths by 0.858 ns at
-  s_prevline_tready, behind a reset tree buffered as a chain; run r31's
-  branches pass them (+0.351 ns) but break scan shift on chains 0 to 7
-  and 9, because the branches of u_rst_core and u_rst_bypass start at
-  the second stage's output, ahead of the test-mode mux. 3780be5 starts
-  them at the mux, which costs about 0.3 ns of that margin at ss. The next
-  layout run must show both checks passing.
+  signoff/pending): on run r30's routed database, 3780be5 (branches at
+  the test-mode mux) passes the scan shift simulation on all ten chains
+  but misses the reset paths by 0.017 ns at scan_out[7] (run r32), and
+  272ccd0 (the buffers from the mux to each branch sized up) passes both,
+  u_rst_core to the outputs +0.164 ns at ss aged (run r33). No layout of
+  the present RTL has been judged with it.
 - Clock trunk report (own check, listed in signoff/pending): fails on
   the final database (3,459 deviations in run r21, 3,192 in run r25,
   3,084 in run r28, 3,098 in run r30),
@@ -167,17 +178,14 @@ Open or listed, with reasons:
 - The locked planned size (`cells = 72,000`) is twice the requirements'
   figure of about 36,000. It matches the flow's way of counting, which maps
   each full adder into several gates.
-- One mutant of 30 survives in run r30's draw (29 caught): it stops the limit-ready guard of the rate controller
-  from holding the entry, which no input reaches, since a line's decision
-  lands 48 slots before the next line can start whenever the coder
-  returns its count (run test=count_delay holds every count past the
-  next line's start, and killed the guard's other mutant). A second
-  survivor of the present RTL's draw, the owing flag of stripe 4 not
-  cleared by a word out of line order, is caught since the test
-  lost_last_words went in. Untested: an owed tag of 0 or 31 with the
-  last line's word lost, and a stripe that heard no word of the old
-  frame with an owed tag other than 0 (plan, Count return, states what
-  happens).
+- Mutants on the present RTL (make function, 24c74cb): 29 of 30 and 19
+  of 20 caught. Survivors: the limit-ready guard of the core (limit_ok),
+  which no input reaches, since a line's decision lands 48 slots before
+  the next line can start, and the rate controller's hold of its frame
+  line count at 65535, which Ny (at most 65535) never reaches. Untested
+  count-return cases: a word that fits no line of the next lagged frame
+  either, and an owed tag of 0 or 31 with the last line's word lost
+  (plan, Count return, states what happens).
 - In run r21 setup at ss has +0.091 ns left (run r17: +0.454 ns); the worst path is
   the bypass reset input to its synchronizer under its 5 ns
   set_max_delay.
