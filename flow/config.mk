@@ -68,21 +68,5 @@ export POST_DETAIL_PLACE_TCL = $(PQR_ROOT)/flow/post_detail_place.tcl
 export PRE_CTS_TCL = $(PQR_ROOT)/flow/pad_ties.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PQR_ROOT)/flow/pad_ties.tcl
 
-# CI placement
-# The ci variant feeds only the placed checks and the early sign-off run. Its
-# global placement is not routability-driven, the stage metrics are skipped and
-# the scan flops keep their drive strength. Each flop the resizer swaps makes it
-# estimate the scan_en net (6,800 pins) again, and those estimates took most of
-# the half hour of global placement. Timing-driven placement stays on because
-# without it the resizer hangs buffers on the nets inside u_rst_core, and the
-# reset bad case needs the synchronizer to drive exactly one net. The back end
-# always starts from the base variant.
-ifeq ($(FLOW_VARIANT),ci)
-  export GPL_ROUTABILITY_DRIVEN = 0
-  export SKIP_REPORT_METRICS = 1
-  CI_FIXED_FLOPS = sdfbbn_2 sdfrbp_2 sdfrtp_2 sdfrtp_4 sdfsbp_2 sdfstp_2 sdfstp_4 sdfxbp_2 sdfxtp_2 sdfxtp_4
-  export DONT_USE_CELLS += $(addprefix sky130_fd_sc_hd__,$(CI_FIXED_FLOPS))
-endif
-
 # clock tree, routing and finishing
 -include $(PQR_ROOT)/flow/backend.mk
