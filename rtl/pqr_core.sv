@@ -508,7 +508,12 @@ module pqr_core
   end
 
   // status
+  // The framing errors of a cycle and the frame's last output are registered first, and the
+  // counters add them one clock later: take and output_push come from advance, which fans out
+  // over the whole core, and the counters sit by the register file.
   logic [1:0] framing_errors;
+  logic [1:0] framing_errors_seen;
+  logic       frame_done;
 
   always_comb begin
     framing_errors = '0;
@@ -518,15 +523,19 @@ module pqr_core
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      framing_errors_seen <= '0;
+      frame_done <= 1'b0;
       sof_errors <= '0;
       frames <= '0;
       busy <= 1'b0;
     end else begin
-      if (framing_errors != '0) begin
-        sof_errors <= (17'(sof_errors) + 17'(framing_errors) > 17'hffff) ? 16'hffff
-                    : sof_errors + 16'(framing_errors);
+      framing_errors_seen <= framing_errors;
+      frame_done <= output_push & l7_tags[TAG_FRAME_LAST];
+      if (framing_errors_seen != '0) begin
+        sof_errors <= (17'(sof_errors) + 17'(framing_errors_seen) > 17'hffff) ? 16'hffff
+                    : sof_errors + 16'(framing_errors_seen);
       end
-      if (output_push & l7_tags[TAG_FRAME_LAST]) frames <= frames + 16'd1;
+      if (frame_done) frames <= frames + 16'd1;
       busy <= running | (in_flight != '0);
     end
   end
