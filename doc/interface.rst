@@ -221,7 +221,9 @@ Offset   Name           Access  Fields
 
 Unlisted fields read 0 and ignore writes. COUNT_DROPS, SOF_ERRORS, FRAMES,
 LIMITS and the COUNT_MISSING bits belong to the core: rst_n clears them and
-lite_rst_n does not.
+lite_rst_n does not. SOF_ERRORS and FRAMES count one clk cycle after the
+sample that breaks a framing rule is taken or discarded, and after the
+frame's last index enters the output FIFO.
 
 Access rules
 ~~~~~~~~~~~~
