@@ -1,10 +1,9 @@
 # test_mode buffers
 # test_mode is held by case analysis in every mode, so the flow's port
 # buffering passes over it, and repair_design, which buffers only nets that
-# a cell drives, leaves the port's own driver on the wire to every
-# synchronizer's test-mode gates: 0a30ab5's final database read 0.774 ns at
-# u_rst_core's gates at ss in sign-off, against the 0.75 ns limit. A buf_8
-# beside the pin drives one buf_4 beside each synchronizer's gates.
+# a cell drives, would leave the port's own driver on the wire to every
+# synchronizer's test-mode gates, over the 0.75 ns transition limit at ss.
+# A buf_8 beside the pin drives one buf_4 beside each synchronizer's gates.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
