@@ -2,3 +2,4 @@
 # and repair_design leave as a chain or unbuffered
 source $::env(PQR_ROOT)/flow/scan_enable_tree.tcl
 source $::env(PQR_ROOT)/flow/test_mode_buffers.tcl
+source $::env(PQR_ROOT)/flow/keep_synchronizers.tcl

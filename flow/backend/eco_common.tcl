@@ -358,9 +358,11 @@ proc split_points {points limit} {
 # clear pins that still miss removal take a delay of their own below.
 proc repair_hold {margin} {
     set nets [reset_tree_nets]
-    foreach net $nets { $net setDoNotTouch 1 }
+    # The synchronizers' inner nets are held from the placement on and stay so.
+    set free [lmap net $nets {expr {[$net isDoNotTouch] ? [continue] : $net}}]
+    foreach net $free { $net setDoNotTouch 1 }
     repair -hold -hold_margin $margin
-    foreach net $nets { $net setDoNotTouch 0 }
+    foreach net $free { $net setDoNotTouch 0 }
     puts "eco: hold repaired with [llength $nets] reset tree nets held"
 }
 
