@@ -45,6 +45,13 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 # The enable flops have slow scan twins (sedfxtp), so enables stay as muxes.
 export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+# Timing repair clones no gate. A clone takes its original's input nets,
+# and the resizer clones a dont_touch gate all the same: with the reset
+# synchronizers' gates and inner nets held (flow/keep_synchronizers.tcl) the
+# placement's repair stopped with ODB-0373 on u_rst_core's inner net. Every
+# repair_timing of the flow and the ECO passes -skip_gate_cloning; this
+# variable sets it for ORFS's own repair steps.
+export SKIP_GATE_CLONING = 1
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(PQR_ROOT)/flow/size_floorplan.tcl

@@ -191,7 +191,7 @@ proc read_parasitics {folder} {
 # pin position). A repair that stops anyway is logged, and the routed
 # result is judged by sign-off.
 proc repair {args} {
-    if {[catch {repair_timing {*}$args -verbose} message]} {
+    if {[catch {repair_timing {*}$args -skip_gate_cloning -verbose} message]} {
         puts "eco: repair_timing $args stopped: $message"
     }
 }

@@ -49,7 +49,7 @@ incremental_route post_repair_design
 # setup and hold on the global routes, with the clear arcs in the search
 estimate_parasitics -global_routing
 set ::sta_preset_clear_arcs_enabled 1
-repair_timing -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_gate_cloning -verbose
 incremental_route post_repair_timing
 
 # antennas on the global routes
@@ -76,7 +76,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 buffer_stuck_nets
 incremental_route post_repair_antennas
 estimate_parasitics -global_routing
-repair_timing -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_gate_cloning -verbose
 incremental_route post_repair_antennas_timing
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
