@@ -116,7 +116,7 @@ do-floorplan:
 
 # placement
 placement_sources = $(floorplan_sources) \
-	$(addprefix $(ROOT)/flow/,keep_pins.tcl pre_global_place.tcl pre_resize.tcl scan_enable_tree.tcl test_mode_buffers.tcl keep_synchronizers.tcl pad_ties.tcl post_detail_place.tcl)
+	$(addprefix $(ROOT)/flow/,keep_pins.tcl pre_global_place.tcl pre_resize.tcl scan_enable_tree.tcl test_mode_buffers.tcl keep_synchronizers.tcl reset_output_branches.tcl pad_ties.tcl post_detail_place.tcl)
 placement_inputs = $(placement_sources) $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(PLAN)
 placement_results = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc
 placement_settings = $(floorplan_settings)

@@ -3,3 +3,4 @@
 source $::env(PQR_ROOT)/flow/scan_enable_tree.tcl
 source $::env(PQR_ROOT)/flow/test_mode_buffers.tcl
 source $::env(PQR_ROOT)/flow/keep_synchronizers.tcl
+source $::env(PQR_ROOT)/flow/reset_output_branches.tcl

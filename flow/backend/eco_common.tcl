@@ -244,6 +244,9 @@ proc reset_output_branches {} {
         foreach net [reset_tree_nets $synchronizer] {
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {RESET_B SET_B}} continue
+                # A branch from the placement (flow/reset_output_branches.tcl) stays.
+                set driver [$net getFirstOutput]
+                if {$driver ne "NULL" && [regexp "^${synchronizer}_output_branch_\\d+\$" [[$driver getInst] getName]]} continue
                 set inst [$iterm getInst]
                 set q [$inst findITerm Q]
                 if {$q eq "NULL"} continue
@@ -312,8 +315,8 @@ proc strengthen_branches {} {
     set strongest [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
     set sized 0
     foreach inst [$::block getInsts] {
-        if {![regexp {^u_rst_(core|lite|bypass)_branch_\d+$} [$inst getName]]} continue
-        set synchronizer [regsub {_branch_\d+$} [$inst getName] ""]
+        if {![regexp {^u_rst_(core|lite|bypass)(_output)?_branch_\d+$} [$inst getName]]} continue
+        set synchronizer [regsub {(_output)?_branch_\d+$} [$inst getName] ""]
         if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__buf_16"} {
             if {![$inst swapMaster $strongest]} { error "eco: [$inst getName] cannot become a buf_16" }
             incr sized
