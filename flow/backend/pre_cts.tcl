@@ -1,4 +1,14 @@
 # Before clock tree synthesis
+# The reset synchronizers' gates are held through the placement's repairs
+# alone (flow/keep_synchronizers.tcl). A held gate's input pin takes no
+# buffer, which stops repair_design (RSZ-3006 on rst_n's net in front of
+# u_rst_core's test-mode mux), so the gates are free from here on; the
+# nets between them stay held, and no repair clones a gate.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^u_rst_(core|lite|bypass)/} [$inst getName]] && [$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+    }
+}
 source $::env(PQR_ROOT)/flow/pad_ties.tcl
 source $::env(PQR_ROOT)/flow/backend/scan_stitch.tcl
 global_connect
