@@ -1,14 +1,26 @@
 # Before clock tree synthesis
-# The reset synchronizers' gates are held through the placement's repairs
-# alone (flow/keep_synchronizers.tcl). A held gate's input pin takes no
-# buffer, which stops repair_design (RSZ-3006 on rst_n's net in front of
-# u_rst_core's test-mode mux), so the gates are free from here on; the
-# nets between them stay held, and no repair clones a gate.
+# The reset synchronizers' gates and the nets between them are held through
+# the placement's repairs alone (flow/keep_synchronizers.tcl), where the
+# placed reset-path check and its bad case read the synchronizers' structure.
+# The resizer does not honour the flags in every move: a held gate's input
+# takes no buffer (RSZ-3006 in repair_design) and a pin swap reconnects a
+# held net (ODB-0373 in the tree stage's repair_timing). From here on the
+# flags are cleared; no repair clones a gate, and the ECO's reset-tree walks
+# follow buffers.
+set held 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^u_rst_(core|lite|bypass)/} [$inst getName]] && [$inst isDoNotTouch]} {
         $inst setDoNotTouch 0
+        incr held
     }
 }
+foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^u_rst_(core|lite|bypass)/} [$net getName]] && [$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        incr held
+    }
+}
+puts "pre_cts: $held synchronizer gates and nets released"
 source $::env(PQR_ROOT)/flow/pad_ties.tcl
 source $::env(PQR_ROOT)/flow/backend/scan_stitch.tcl
 global_connect
