@@ -142,8 +142,10 @@ set centre [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $si
 if {[llength $buffers]} {
     remove_buffers {*}[lmap buffer $buffers {$buffer getName}]
 }
+# The synchronizer's test_mode buffer (flow/test_mode_buffers.tcl) goes
+# with it, so that the buffer's wire to the test-mode gates stays short.
 foreach inst [$block getInsts] {
-    if {[string match {u_rst_core/*} [$inst getName]]} {
+    if {[string match {u_rst_core/*} [$inst getName]] || [$inst getName] eq "u_rst_core_test_mode"} {
         $inst setLocation {*}$centre
         $inst setPlacementStatus PLACED
     }
