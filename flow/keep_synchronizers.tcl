@@ -10,10 +10,8 @@
 # stop on a dont_touch cell or net (ODB-0370, ODB-0373); the tree's own net,
 # driven by the mux, stays free for repair_design's buffers. A held gate
 # cannot be resized, so each gate inside the mux is first given at least
-# the 4x drive (u_rst_core's last gate already has 8x from the placer): with
-# the synthesized 1x gate between the second stage and the last gate, the
-# reset-path check missed u_rst_core to the outputs by 0.041 ns on the
-# placed database.
+# its 4x drive, since the mux lies on every reset-assertion path. The
+# clock-tree stage clears these flags (flow/backend/pre_cts.tcl).
 
 set block [ord::get_db_block]
 set held_cells 0

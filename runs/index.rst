@@ -38,6 +38,12 @@ r31  00e7245, r30 routed db      whole sign-off     +0.024  0.00    +0.087 (so) 
 r32  3780be5, r30 routed db      whole sign-off     +0.023  0.00    +0.086 (so)     0 (GRT)      0 deck      0.694 mm2
 r33  272ccd0, r30 routed db      ECO, own checks    +0.023  n/a     +0.009 (eco)    0 (GRT)      n/a         n/a
 r34  7b3e77a, clean              ECO (stopped)      -0.483  n/a     n/a             0 (GRT)      0 router    n/a
+r35  0a30ab5, clean clone        global place       -0.75   -2.05   n/a             n/a          n/a         n/a
+r36  ccfe8c0, clean clone        GRT (stopped)      +0.14   0.00    n/a             n/a          n/a         n/a
+r37  e53b13d, clean clone        placement (stop)   n/a     n/a     n/a             n/a          n/a         n/a
+r38  a25153b, clean clone        place check fail   n/a     n/a     n/a             n/a          n/a         n/a
+r39  1840ff3, clean clone        place check fail   n/a     n/a     n/a             n/a          n/a         n/a
+r40  9623879 to b47f8d7, clean   GRT (running)      -0.26   -0.59   n/a             n/a          n/a         n/a
 ===  ==========================  =================  ======  ======  ==============  ===========  ==========  ==========
 
 WNS is setup at ss_100C_1v60 with the aged grade set: with ideal clocks and
@@ -63,6 +69,11 @@ r31 from the whole sign-off run on the final database
 (runs/r30_release.rst), at r32 likewise, at r33 from the ECO's last
 round and at r34 from the clock-tree database at ss fresh without the clear
 arcs (runs/r32_release.rst).
+At r35 WNS and TNS are of the global placement before repair, and at r36
+of the placed database, both at ss aged with placement parasitics, ideal
+clocks and the clear arcs off; r37 to r39 stopped in or just after the
+placement, and r40's are of its clock-tree database with propagated clocks
+(runs/r35_release.rst).
 Run r21 is the release run of release 1.0, from a
 clean checkout of f923be2. Run r14's are the ECO's first
 readings on the routed database, before its repairs. Overflow is the

@@ -20,27 +20,18 @@ between the SRAM columns. Release 1.0's layout (run r21) is
 doc/images/pqr_routed.png, and by unit doc/images/pqr_r21_final_units.png.
 
 **The present design is not signed off.** After release 1.0 the rate
-controller changed (doc/design_review.rst R24, R25 and R27): a stripe that
-owes the previous frame's last-line count tells that frame's late words
-from the new frame's by line order, and a COUNT_MISSING clear acts at one
-clk edge. Shift mode times scan_en (R26), and the placement builds it as a
-buffer tree. Run r30 (runs/r30_release.rst) is `make layout` from a clean
-checkout of 8463c52 and `make signoff` in the same build folder at ceeb76d
-(bench and documents only). Run r31 continues that folder at 00e7245,
-whose ECO gives the registers behind output ports reset branches of their
-own and keeps changed cells off the tie cells; every stage before the ECO
-kept its result. Run r30 gives **SIGNOFF FAIL**, 25 checks passing: DRC
-fails on one npc.2 marker (a tie cell against a cell that an ECO round
-changed), the slack item only on a pending row that its own result made
-stale (scan_en's shift setup now passes, +14.846 ns at ss aged), and the
-rtl item is open on a row listed as a fault of the command. Of the
-project's own checks the reset paths (-0.858 ns) and the clock trunk
-report fail. Run r31 passes DRC and the reset paths, with the same rtl
-row open and the same stale row, but two of its new reset branches skip
-their synchronizer's test-mode mux, so its scan shift simulation fails
-and its database is not usable. Commit 3780be5 mends that branch root; no
-run has built it, so a clean checkout of main builds a layout that no run
-has judged. runs/signoff.csv holds run r30's figures.
+controller changed (doc/design_review.rst R24, R25, R27 and R28), and
+since then the core's SOF_ERRORS and FRAMES counters add registered
+events one clk cycle after them, test_mode is buffered at its pin and at
+each reset synchronizer, the synchronizers keep their structure through
+the placement's repairs, registers behind output ports take reset
+branches of their own at the placement, and no timing repair clones a
+gate (runs/r35_release.rst). A clean `make signoff` of 0a30ab5 had
+failed setup by 1.61 ns (almost_full to u_core/frames[4]) and slew at
+u_rst_core's test-mode gates (0.774 ns against 0.75). Run r40 builds the
+present flow from a clean clone; its state is given under Status. Runs
+r30 to r34 (runs/r30_release.rst, runs/r32_release.rst) judged earlier
+RTL; runs/signoff.csv holds run r30's figures.
 
 **Release 1.0 is built from commit f923be2 and signed off** (run r21,
 runs/r21_release.rst: SIGNOFF PASS, 28 checks), with the rate-controller
@@ -118,8 +109,8 @@ coverage, the constraints and generated grade set, and the whole back
 end from a clean checkout to a final database with the whole sign-off
 run beside the views and own checks (run r30, 2 h 54 min on this machine,
 of which 34 min for the sign-off run, views and own checks). Flow stages rerun only when their inputs'
-content changes (flow/stamp.py). CI takes 7 to 18 minutes from a clean
-clone.
+content changes (flow/stamp.py). CI took 25 to 33 minutes from a clean clone in the latest
+rehearsals, beside layout runs.
 
 Release 1.0 (run r21, f923be2) is signed off. The present RTL is not.
 Open or listed, with reasons:
@@ -133,23 +124,39 @@ Open or listed, with reasons:
   equal to it, so the command gives opposite verdicts on netlists proved
   equal; on run r30 it fails on the synthesized netlist too. The cause
   was not found. What stands in is sign-off's equiv (final against
-  synthesized netlist) and gatesim (the bench on both); no own check
-  proves the present synthesized netlist against the RTL.
-- The present RTL (rate controller of 7b3e77a, review case R28) has no
-  judged layout. Run r34 (runs/r32_release.rst) placed, built the clock
-  tree and routed it from a clean clone (global route overflow 0, 0
-  router violations) and then stopped in the ECO's clock balance on a
-  lookup fault, mended at 122cbe0; the ECO started again was still
-  running when these figures were taken, so no sign-off run, hand-off
-  views or own checks exist for it. The figures above that name run r30
-  are of the RTL before R28.
+  synthesized netlist) and gatesim (the bench on both). On the present
+  design the item passes on the synthesized netlists of runs r37 and r40
+  and on run r40's placed database; the rows stay until a final database
+  is judged.
+- The present design has no judged final database. Run r40
+  (runs/r35_release.rst) placed it from a clean clone (placed reset-path
+  check +0.213 ns, u_rst_core to the outputs) and built its clock tree:
+  setup at ss aged (placement parasitics, propagated clocks) -0.26 ns at
+  u_rate_estimate/r3_k on 3 endpoints, every other endpoint +0.33 ns or
+  more, the frames and status-counter paths no longer among the worst;
+  test_mode's slew at u_rst_core's gates 0.116 ns. The run was in its
+  global route's repair when these figures were taken, so neither the
+  setup miss of 0a30ab5 nor its slew miss is shown mended on a final
+  database.
+  Run r40 placed the content of 9623879 and builds the rest from that of
+  b47f8d7; the head differs from it only in a comment of
+  flow/keep_synchronizers.tcl and in documents.
+  The figures above that name run r30 are of the RTL before R28 and the
+  status-counter change.
+- The placed and final setup of paths into the rate controller and rate
+  estimate have little margin in the placement's view (run r36: +0.14 ns
+  at u_rate_estimate/r3_k, placement estimate, ideal clocks).
 - Reset branches (own checks reset_paths and scan_sim, rows of
   signoff/pending): on run r30's routed database, 3780be5 (branches at
   the test-mode mux) passes the scan shift simulation on all ten chains
   but misses the reset paths by 0.017 ns at scan_out[7] (run r32), and
   272ccd0 (the buffers from the mux to each branch sized up) passes both,
-  u_rst_core to the outputs +0.164 ns at ss aged (run r33). No layout of
-  the present RTL has been judged with it.
+  u_rst_core to the outputs +0.164 ns at ss aged (run r33). The
+  placement now gives the registers behind output ports branches of their
+  own (flow/reset_output_branches.tcl), which the ECO keeps; the
+  clock-tree stage rebuilds u_rst_core's tree, so that synchronizer's
+  branches come from the ECO as before. Run r40's placed check passes
+  (+0.213 ns); its final database has not been judged.
 - Clock trunk report (own check, listed in signoff/pending): fails on
   the final database (3,459 deviations in run r21, 3,192 in run r25,
   3,084 in run r28, 3,098 in run r30),
@@ -178,7 +185,7 @@ Open or listed, with reasons:
 - The locked planned size (`cells = 72,000`) is twice the requirements'
   figure of about 36,000. It matches the flow's way of counting, which maps
   each full adder into several gates.
-- Mutants on the present RTL (make function, 24c74cb): 29 of 30 and 19
+- Mutants on the present RTL (make function, 6e097d6): 29 of 30 and 19
   of 20 caught. Survivors: the limit-ready guard of the core (limit_ok),
   which no input reaches, since a line's decision lands 48 slots before
   the next line can start, and the rate controller's hold of its frame
@@ -216,8 +223,10 @@ while the flow takes the design through detailed placement. The placed design
 is held to the floorplan and scan targets, its reset clear paths are timed
 (scripts/check_reset_paths.tcl), each of these checks is shown failing on its
 bad case, and `signoff run --early` runs on the placed database. CI runs at
-most 12 threads, and a run from a clean clone of commit 00b0860 took
-18 min 31 s, with an empty HOME, beside a detailed route on 10 threads.
+most 12 threads, and a rehearsal from a clean clone of e29fa7b, with an
+empty HOME and only the system's directories on PATH, took 25 min 50 s
+beside run r40's clock tree and global route (earlier rehearsals: 7 to
+33 minutes).
 
 CI places the design as the layout does (`make place`, the base variant at
 NUM_CORES 8), so the placed checks judge the placement that the back end
