@@ -107,20 +107,33 @@ off): setup -0.26 at u_rate_estimate/r3_k[0] (3 endpoints, TNS -0.59),
 then +0.33 at u_rate_control/limit[15]; test_mode's slew at u_rst_core's
 gates 0.116 ns. The global route's repair (the flow's view, clear arcs
 on) read -1.06 at u_rate_estimate/r3_k[2] after its first 1,500
-iterations. This record was written while the run was in its global
-route; no detailed route, ECO, sign-off run or own check of it exists.
+iterations. Global route: 0 overflow on every layer. Detailed route: 0
+violations. ECO, first session (its own view: routed parasitics, ss aged,
+clear arcs on): u_rst_core's output registers took two branches (7 and 8
+pins; u_rst_lite's and u_rst_bypass's placement branches were kept),
+the clock balance put in 173 pad stages, and setup read -0.986 after the
+first repair (u_rate_estimate/r3_k[1], 420 endpoints with the
+reset-assertion paths) and -0.865 after the hold repair and the second
+setup repair (617 endpoints). This record was written while that session
+routed its changes; no final database, sign-off run, views or own check
+of run r40 exists.
 
 Not checked
 -----------
 
 - No final database of the present design: neither the setup miss nor
   the slew miss of 0a30ab5 is shown mended by sign-off.
-- u_rate_estimate/r3_k (the code-length estimate's longest path) misses
-  at the clock tree by 0.26 and is left to the ECO's repairs; it is the
-  next path to read if the final database misses setup.
-- The ECO code that keeps the placement's output branches has not run:
-  the clock-tree stage rebuilt u_rst_core's tree (its branch went with
-  it), and no ECO of run r40 has started.
+- u_rate_estimate/r3_k misses by 0.26 at the clock tree and by 0.865 in
+  the ECO's view, so the final database is expected to miss setup there.
+  The path runs from the RATE read register through the threshold adder,
+  14 compares and the count of those that pass, which synthesis builds
+  as a chain of 4-bit adders. Since the passes form a thermometer code
+  (j = 1 to k pass), k could be encoded from it directly; this is not
+  done, and no RTL change was made for it.
+- The clock-tree stage rebuilds u_rst_core's tree, so its placement
+  branch goes, and the ECO gives those registers branches of its own;
+  the kept branches of u_rst_lite and u_rst_bypass are not yet judged on
+  a final database.
 
 The rtl item of sign-off passes (7 of 7) on the synthesized netlists of
 runs r37 and r40 and on run r40's placed database, where it had failed

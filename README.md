@@ -134,18 +134,25 @@ Open or listed, with reasons:
   setup at ss aged (placement parasitics, propagated clocks) -0.26 ns at
   u_rate_estimate/r3_k on 3 endpoints, every other endpoint +0.33 ns or
   more, the frames and status-counter paths no longer among the worst;
-  test_mode's slew at u_rst_core's gates 0.116 ns. The run was in its
-  global route's repair when these figures were taken, so neither the
-  setup miss of 0a30ab5 nor its slew miss is shown mended on a final
-  database.
+  test_mode's slew at u_rst_core's gates 0.116 ns. Global route: 0
+  overflow; detailed route: 0 violations. In the ECO's first session
+  (its own view: routed parasitics, clear arcs on) setup read -0.986 ns
+  and, after hold repair and a second setup repair, -0.865 ns at
+  u_rate_estimate/r3_k[1], the code parameter's count of 14 compares
+  behind the RATE read register. The run was in that session's routing
+  when these figures were taken: no final database, sign-off run, views
+  or own checks exist, so the slew fix is not shown by sign-off, and
+  setup at r3_k is expected to miss.
   Run r40 placed the content of 9623879 and builds the rest from that of
   b47f8d7; the head differs from it only in a comment of
   flow/keep_synchronizers.tcl and in documents.
   The figures above that name run r30 are of the RTL before R28 and the
   status-counter change.
-- The placed and final setup of paths into the rate controller and rate
-  estimate have little margin in the placement's view (run r36: +0.14 ns
-  at u_rate_estimate/r3_k, placement estimate, ideal clocks).
+- u_rate_estimate/r3_k, the code parameter, has little margin from the
+  placement on (run r36: +0.14 ns placed; run r40: -0.26 ns at the clock
+  tree, -0.865 ns in the ECO's view). Synthesis counts the 14 compares
+  with a chain of adders; a direct encoding of their thermometer code is
+  the change left to make (runs/r35_release.rst, Not checked).
 - Reset branches (own checks reset_paths and scan_sim, rows of
   signoff/pending): on run r30's routed database, 3780be5 (branches at
   the test-mode mux) passes the scan shift simulation on all ten chains
@@ -223,10 +230,9 @@ while the flow takes the design through detailed placement. The placed design
 is held to the floorplan and scan targets, its reset clear paths are timed
 (scripts/check_reset_paths.tcl), each of these checks is shown failing on its
 bad case, and `signoff run --early` runs on the placed database. CI runs at
-most 12 threads, and a rehearsal from a clean clone of e29fa7b, with an
-empty HOME and only the system's directories on PATH, took 25 min 50 s
-beside run r40's clock tree and global route (earlier rehearsals: 7 to
-33 minutes).
+most 12 threads, and a rehearsal from a clean clone of a2ab0f4, with an
+empty HOME and only the system's directories on PATH, took 25 min 16 s
+beside run r40's detailed route (earlier rehearsals: 7 to 33 minutes).
 
 CI places the design as the layout does (`make place`, the base variant at
 NUM_CORES 8), so the placed checks judge the placement that the back end
