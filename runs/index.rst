@@ -43,7 +43,7 @@ r36  ccfe8c0, clean clone        GRT (stopped)      +0.14   0.00    n/a         
 r37  e53b13d, clean clone        placement (stop)   n/a     n/a     n/a             n/a          n/a         n/a
 r38  a25153b, clean clone        place check fail   n/a     n/a     n/a             n/a          n/a         n/a
 r39  1840ff3, clean clone        place check fail   n/a     n/a     n/a             n/a          n/a         n/a
-r40  9623879 to b47f8d7, clean   ECO (running)      -0.26   -0.59   n/a             0 (GRT)      0 router    n/a
+r40  9623879 to b47f8d7, clean   ECO (stopped)      -0.26   -0.59   n/a             0 (GRT)      0 router    n/a
 ===  ==========================  =================  ======  ======  ==============  ===========  ==========  ==========
 
 WNS is setup at ss_100C_1v60 with the aged grade set: with ideal clocks and

@@ -114,9 +114,17 @@ pins; u_rst_lite's and u_rst_bypass's placement branches were kept),
 the clock balance put in 173 pad stages, and setup read -0.986 after the
 first repair (u_rate_estimate/r3_k[1], 420 endpoints with the
 reset-assertion paths) and -0.865 after the hold repair and the second
-setup repair (617 endpoints). This record was written while that session
-routed its changes; no final database, sign-off run, views or own check
-of run r40 exists.
+setup repair (617 endpoints). The session then stopped in the branch
+sizing (strengthen_branches, 1 h 24 min after the clock-tree start)::
+
+  Error: eco.tcl, 140 eco: hold27212 (sky130_fd_sc_hd__dlygate4sd3_1)
+  stands between u_rst_lite and u_rst_lite_output_branch_1
+
+An earlier stage's hold repair, which does not hold the reset trees as the
+ECO's does, put a delay cell between u_rst_lite's mux and the branch that
+the placement made, and the walk from a branch to its synchronizer allows
+only buffers. No final database, sign-off run, views or own check of run
+r40 exists, and make signoff on the present head stops at the same place.
 
 Not checked
 -----------
@@ -130,10 +138,12 @@ Not checked
   as a chain of 4-bit adders. Since the passes form a thermometer code
   (j = 1 to k pass), k could be encoded from it directly; this is not
   done, and no RTL change was made for it.
-- The clock-tree stage rebuilds u_rst_core's tree, so its placement
-  branch goes, and the ECO gives those registers branches of its own;
-  the kept branches of u_rst_lite and u_rst_bypass are not yet judged on
-  a final database.
+- The placement's output branches of u_rst_lite and u_rst_bypass reach
+  the ECO behind whatever the earlier stages' hold repairs put there; the
+  ECO's branch sizing stops on a delay cell (above). Holding the root to
+  branch nets in those repairs, or letting the walk pass a delay cell,
+  is the open choice; neither was made. u_rst_core's placement branch
+  goes in the clock-tree stage, which rebuilds that tree.
 
 The rtl item of sign-off passes (7 of 7) on the synthesized netlists of
 runs r37 and r40 and on run r40's placed database, where it had failed

@@ -139,10 +139,15 @@ Open or listed, with reasons:
   (its own view: routed parasitics, clear arcs on) setup read -0.986 ns
   and, after hold repair and a second setup repair, -0.865 ns at
   u_rate_estimate/r3_k[1], the code parameter's count of 14 compares
-  behind the RATE read register. The run was in that session's routing
-  when these figures were taken: no final database, sign-off run, views
-  or own checks exist, so the slew fix is not shown by sign-off, and
-  setup at r3_k is expected to miss.
+  behind the RATE read register. The ECO then stopped in its branch
+  sizing: 'hold27212 (sky130_fd_sc_hd__dlygate4sd3_1) stands between
+  u_rst_lite and u_rst_lite_output_branch_1', a hold delay cell that an
+  earlier stage's hold repair put between u_rst_lite's mux and the
+  branch that the placement made; the ECO's walk allows only buffers
+  there. So no final database, sign-off run, views or own checks exist,
+  the slew fix is not shown by sign-off, and setup at r3_k is expected
+  to miss. `make signoff` on the present head stops in the ECO the same
+  way unless the walk or the placement branches change.
   Run r40 placed the content of 9623879 and builds the rest from that of
   b47f8d7; the head differs from it only in a comment of
   flow/keep_synchronizers.tcl and in documents.
