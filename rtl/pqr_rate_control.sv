@@ -235,36 +235,52 @@ module pqr_rate_control (
     // Place of the word
     // A word with tag t belongs to the first owed line of the oldest frame
     // whose tag is t. If there is none, that frame's remaining words were
-    // lost and the word belongs to the next frame, from its line 0.
+    // lost and the word belongs to the next frame, from its line 0: a lagged
+    // frame, judged the same way, or else the frame being closed. A word that
+    // fits no closed line there belongs to no line. It leaves a stripe of lag
+    // 0 where it was, and a lagged one at line 0 of the frame being closed.
     logic [4:0]  step;
     logic        fits;
     logic        last;
-    logic [15:0] next_length;
-    logic        fits_next;
-    logic        last_next;
+    logic [15:0] second_length;
+    logic        fits_second;
+    logic        last_second;
+    logic        fits_third;
+    logic        last_third;
+    logic        in_oldest;
+    logic        in_second;
+    logic        in_third;
     logic [4:0]  closed_count;
     logic [4:0]  closed_first;
     logic [4:0]  close_lead;
     logic [15:0] closes;
+    logic        fits_closed;
     logic        moved;
 
-    assign step        = word_tag - owed_tag[s];
-    assign fits      = owed[s][15:5] != '0 || step < owed[s][4:0];
-    assign last        = owed[s][15:5] == '0 && owed[s][4:0] == step + 5'd1;
-    assign next_length = lag[s] == 2'd3 ? old_lines[1] : old_lines[0];
-    assign fits_next = next_length[15:5] != '0 || word_tag < next_length[4:0];
-    assign last_next   = next_length[15:5] == '0 && next_length[4:0] == word_tag + 5'd1;
+    assign step          = word_tag - owed_tag[s];
+    assign fits          = owed[s][15:5] != '0 || step < owed[s][4:0];
+    assign last          = owed[s][15:5] == '0 && owed[s][4:0] == step + 5'd1;
+    assign second_length = lag[s] == 2'd3 ? old_lines[1] : old_lines[0];
+    assign fits_second   = second_length[15:5] != '0 || word_tag < second_length[4:0];
+    assign last_second   = second_length[15:5] == '0 && second_length[4:0] == word_tag + 5'd1;
+    assign fits_third    = old_lines[0][15:5] != '0 || word_tag < old_lines[0][4:0];
+    assign last_third    = old_lines[0][15:5] == '0 && old_lines[0][4:0] == word_tag + 5'd1;
 
-    assign word_current[s] = lag[s] == 2'd0 || (lag[s] == 2'd1 && !fits);
-    assign word_discard[s] = lag[s] != 2'd0 && (fits ? last : lag[s] != 2'd1 && fits_next && last_next);
+    assign in_oldest = lag[s] != 2'd0 && fits;
+    assign in_second = lag[s][1] && !fits && fits_second;
+    assign in_third  = lag[s] == 2'd3 && !fits && !fits_second && fits_third;
 
-    // Lines this stripe has closed in the frame. Stripes close a line fits
+    assign word_current[s] = !(in_oldest || in_second || in_third);
+    assign word_discard[s] = (in_oldest && last) || (in_second && last_second) || (in_third && last_third);
+
+    // Lines this stripe has closed in the frame. Stripes close a line within
     // a few cycles of stripe 0, so its tag tells the difference.
     assign closed_count = closed_once[s] ? expected_tag[s] + 5'd1 : 5'd0;
     assign closed_first = closed_once[0] ? expected_tag[0] + 5'd1 : 5'd0;
     assign close_lead   = closed_count - closed_first;
     assign closes       = close_lead == 5'd1  ? frame_lines + 16'd1 :
                           close_lead == 5'd31 ? frame_lines - 16'd1 : frame_lines;
+    assign fits_closed  = closes[15:5] != '0 || word_tag < closes[4:0];
 
     assign moved = tracked && word_here[s];
 
@@ -278,32 +294,48 @@ module pqr_rate_control (
       lag_next      = lag[s];
       owed_next     = owed[s];
       owed_tag_next = owed_tag[s];
-      owing_next    = owed[s] != '0;
       if (moved) begin
-        owed_tag_next = word_tag + 5'd1;
         if (lag[s] == 2'd0) begin
-          owed_next  = fits ? owed[s] - 16'(step) - 16'd1 : '0;
-          owing_next = fits && !last;
-        end else if (fits && !last) begin
-          owed_next = owed[s] - 16'(step) - 16'd1;
-        end else if (fits || (lag[s] != 2'd1 && (last_next || !fits_next))) begin
-          // Past the frame's last line, so at line 0 of the next
-          lag_next      = lag[s] - (fits ? 2'd1 : 2'd2);
+          if (fits) begin
+            owed_next     = owed[s] - 16'(step) - 16'd1;
+            owed_tag_next = word_tag + 5'd1;
+          end
+        end else if (in_oldest && !last) begin
+          owed_next     = owed[s] - 16'(step) - 16'd1;
+          owed_tag_next = word_tag + 5'd1;
+        end else if (in_oldest) begin
+          lag_next      = lag[s] - 2'd1;
+          owed_next     = lag[s] == 2'd1 ? closes : second_length;
           owed_tag_next = '0;
-          if (lag[s] == 2'd3 && !fits) owed_next = old_lines[0];
-          else if (lag[s] == 2'd1 || !fits) owed_next = closes;
-          else owed_next = next_length;
-          owing_next = 1'b1;
-        end else if (lag[s] == 2'd1) begin
-          lag_next   = 2'd0;
-          owed_next  = closes > 16'(word_tag) ? closes - 16'(word_tag) - 16'd1 : '0;
-          owing_next = frame_lines[15:5] != '0 || frame_lines[4:0] > word_tag + 5'd1;
+        end else if (in_second && !last_second) begin
+          lag_next      = lag[s] - 2'd1;
+          owed_next     = second_length - 16'(word_tag) - 16'd1;
+          owed_tag_next = word_tag + 5'd1;
+        end else if (in_second) begin
+          lag_next      = lag[s] - 2'd2;
+          owed_next     = lag[s] == 2'd2 ? closes : old_lines[0];
+          owed_tag_next = '0;
+        end else if (in_third && !last_third) begin
+          lag_next      = 2'd1;
+          owed_next     = old_lines[0] - 16'(word_tag) - 16'd1;
+          owed_tag_next = word_tag + 5'd1;
+        end else if (in_third) begin
+          lag_next      = 2'd0;
+          owed_next     = closes;
+          owed_tag_next = '0;
+        end else if (fits_closed) begin
+          lag_next      = 2'd0;
+          owed_next     = closes - 16'(word_tag) - 16'd1;
+          owed_tag_next = word_tag + 5'd1;
         end else begin
-          lag_next  = lag[s] - 2'd1;
-          owed_next = next_length - 16'(word_tag) - 16'd1;
+          lag_next      = 2'd0;
+          owed_next     = closes;
+          owed_tag_next = '0;
         end
       end
     end
+
+    assign owing_next = owed_next != '0;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
