@@ -102,8 +102,10 @@ module pqr_rate_estimate (
 
   // Code parameter at R2
   // The test G * 2^(j+1) <= A + floor(49 G / 128) passes for j = 1..k and
-  // fails above, so we count the passes. The j = 0 test is not needed because
-  // k is 0 whether it passes or not.
+  // fails above, so the passes form a thermometer code and k is its length.
+  // We encode it directly, since a count of the passes is a chain of adders
+  // on the path from the RATE read. The j = 0 test is not needed because k
+  // is 0 whether it passes or not.
   logic [22:0] accumulator;
   logic [5:0]  counter;
   logic [11:0] counter_times_49;
@@ -117,12 +119,14 @@ module pqr_rate_estimate (
   assign threshold        = accumulator + 23'(counter_times_49[11:7]);
 
   always_comb begin
-    k = '0;
-    for (int j = 1; j <= 14; j++) begin
-      fits[j] = (23'(counter) << (j + 1)) <= threshold;
-      k = k + 4'(fits[j]);
-    end
+    for (int j = 1; j <= 14; j++) fits[j] = (23'(counter) << (j + 1)) <= threshold;
   end
+
+  assign k[3] = fits[8];
+  assign k[2] = (fits[4] && !fits[8]) || fits[12];
+  assign k[1] = (fits[2] && !fits[4]) || (fits[6] && !fits[8]) || (fits[10] && !fits[12]) || fits[14];
+  assign k[0] = (fits[1] && !fits[2]) || (fits[3] && !fits[4]) || (fits[5] && !fits[6]) || (fits[7] && !fits[8])
+             || (fits[9] && !fits[10]) || (fits[11] && !fits[12]) || (fits[13] && !fits[14]);
 
   // Statistics update at R2
   logic [23:0] accumulator_sum;
