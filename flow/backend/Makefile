@@ -79,7 +79,7 @@ do-import:
 
 # clock tree
 cts_sources = $(import_sources) $(addprefix $(ROOT)/flow/backend/,pre_cts.tcl scan_stitch.tcl post_cts.tcl clock_tree.tcl \
-	clock_leaves.tcl clock_balance.tcl clock_build.tcl)
+	clock_leaves.tcl clock_balance.tcl clock_build.tcl reset_trees.tcl)
 cts_inputs = $(cts_sources) $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(WORK)/plan
 cts_results = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(WORK)/scan_chains.txt
 cts_settings = NUM_CORES=$(NUM_CORES)

@@ -1,6 +1,7 @@
 # ECO on the routed database: session set-up and the steps both sessions use
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PQR_ROOT)/flow/backend/reset_trees.tcl
 set work $::env(RESULTS_DIR)
 file mkdir $work
 
@@ -196,35 +197,6 @@ proc repair {args} {
     }
 }
 
-# Reset trees
-# The nets from each reset synchronizer's second stage, through its test
-# mux and the buffers after it, to the clear and set pins.
-proc reset_tree_nets {{synchronizers {u_rst_core u_rst_lite u_rst_bypass}}} {
-    set nets {}
-    foreach synchronizer $synchronizers {
-        set stage [lsearch -inline -glob [lmap inst [$::block getInsts] {$inst getName}] "$synchronizer/second_stage*"]
-        if {$stage eq ""} { error "eco: no second stage in $synchronizer" }
-        set pending [list [[[$::block findInst $stage] findITerm Q] getNet]]
-        while {[llength $pending]} {
-            set net [lindex $pending 0]
-            set pending [lrange $pending 1 end]
-            if {[dict exists $nets [$net getName]]} continue
-            dict set nets [$net getName] $net
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                if {[[$inst getMaster] isSequential]} continue
-                set inside [string match "$synchronizer/*" [$inst getName]]
-                if {!$inside && ![regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)} [[$inst getMaster] getName]]} continue
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-                }
-            }
-        }
-    }
-    return [dict values $nets]
-}
-
 # Reset branches to the output registers
 # The flow buffers each reset tree for slew alone, as a chain across the
 # core, and a register behind an output port must settle within the port's
@@ -360,13 +332,8 @@ proc split_points {points limit} {
 # u_rst_core and u_rst_lite put the reset-path check 1.27 ns short), so the
 # clear pins that still miss removal take a delay of their own below.
 proc repair_hold {margin} {
-    set nets [reset_tree_nets]
-    # The synchronizers' inner nets are held from the placement on and stay so.
-    set free [lmap net $nets {expr {[$net isDoNotTouch] ? [continue] : $net}}]
-    foreach net $free { $net setDoNotTouch 1 }
-    repair -hold -hold_margin $margin
-    foreach net $free { $net setDoNotTouch 0 }
-    puts "eco: hold repaired with [llength $nets] reset tree nets held"
+    set held [with_reset_trees_held {repair -hold -hold_margin $margin}]
+    puts "eco: hold repaired with $held reset tree nets held"
 }
 
 # Stubborn hold endpoints take a delay cell of their own. A clear or set

@@ -11,6 +11,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 source $::env(PQR_ROOT)/flow/backend/pre_global_route.tcl
 source $::env(PQR_ROOT)/flow/backend/stuck_nets.tcl
+source $::env(PQR_ROOT)/flow/backend/reset_trees.tcl
 
 proc count_diodes {} {
     set count 0
@@ -49,7 +50,8 @@ incremental_route post_repair_design
 # setup and hold on the global routes, with the clear arcs in the search
 estimate_parasitics -global_routing
 set ::sta_preset_clear_arcs_enabled 1
-repair_timing -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin 0.0 -skip_gate_cloning -verbose
+with_reset_trees_held {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_gate_cloning -verbose}
 incremental_route post_repair_timing
 
 # antennas on the global routes
@@ -76,7 +78,8 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 buffer_stuck_nets
 incremental_route post_repair_antennas
 estimate_parasitics -global_routing
-repair_timing -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin 0.0 -skip_gate_cloning -verbose
+with_reset_trees_held {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_gate_cloning -verbose}
 incremental_route post_repair_antennas_timing
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 

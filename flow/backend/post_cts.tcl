@@ -28,8 +28,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # The clear arcs stay in the search, so the reset tree keeps its repair.
+# Hold is repaired with the reset trees held (flow/backend/reset_trees.tcl).
 set ::sta_preset_clear_arcs_enabled 1
-repair_timing_helper
+repair_timing_helper -setup
+source $::env(PQR_ROOT)/flow/backend/reset_trees.tcl
+puts "post_cts: hold repaired with [with_reset_trees_held {repair_timing_helper -hold}] reset tree nets held"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
