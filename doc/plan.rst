@@ -303,7 +303,9 @@ accepted and the frame start releases it.
 
 The coder returns each stripe's words in line order, so each stripe follows
 the line that its next word belongs to. In the frame being closed that is
-the line after the last word's. At a frame start the lines of the ending
+the line after the last word's. A word that fits no closed line from the
+stripe's place (a duplicate or a wrong tag) belongs to no line and leaves
+the place where it was. At a frame start the lines of the ending
 frame whose words have not come are owed, and the stripe lags that frame
 until its words have passed. A word with tag t belongs to the first owed
 line of the oldest lagged frame whose tag is t. The word of that frame's
@@ -311,7 +313,9 @@ last line is discarded without being counted, and any other is dropped as
 late. When no owed line of the oldest frame has tag t, its remaining words
 were lost and the word belongs to the next frame: the frame being closed,
 where it is judged by the rules above, or the next lagged frame, where the
-same rule applies from its line 0. A stripe lags at most three frames, since
+same rule applies from its line 0. A word passed on to the frame being
+closed that fits no closed line there leaves the stripe at that frame's
+line 0. A stripe lags at most three frames, since
 the lengths of three ended frames are kept. One that would lag a fourth is
 lost and drops every word until the next core reset. So however late the
 coder is, no word of one frame is taken for a count of the next, and a
