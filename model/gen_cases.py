@@ -69,6 +69,17 @@ def unused_coder(y, s, estimate):
     return LATE, COUNT_MASK
 
 
+def ones_coder(y, s, estimate):
+    """Every count returns early and reads all-ones."""
+    return EARLY, COUNT_MASK
+
+
+def ones_from_line2_coder(y, s, estimate):
+    """All-ones counts that return early from line 2 on. Those of lines 0
+    and 1 never return."""
+    return (NEVER if y < 2 else EARLY), COUNT_MASK
+
+
 def stripe0_line1_missing_coder(y, s, estimate):
     """Exact counts, except that stripe 0's count of line 1 never returns."""
     return (NEVER if (y, s) == (1, 0) else EARLY), estimate
@@ -148,6 +159,14 @@ CASE_LIST = [
      dict(seed=20, gradient=True), unused_coder),
     ("unused_counts_ny5", Config(8, 4, 5, 3, 13, -1, 3, 6, 8, True, 100),
      dict(seed=20, gradient=True), unused_coder),
+    # The same scene over 8 lines with every all-ones count used, so every
+    # stripe steps up from line 2 on: 8, 7, 8, 9 and so on.
+    ("ones_counts", Config(8, 4, 8, 3, 13, -1, 3, 6, 8, True, 100),
+     dict(seed=20, gradient=True), ones_coder),
+    # As ones_counts with no count of lines 0 and 1, so the limits step down
+    # to 5 at line 3 and the count of line 2 takes line 4 back up to 6.
+    ("ones_counts_from_line2", Config(8, 4, 8, 3, 13, -1, 3, 6, 8, True, 100),
+     dict(seed=20, gradient=True), ones_from_line2_coder),
 ]
 
 

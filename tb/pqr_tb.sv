@@ -2977,6 +2977,278 @@ module pqr_tb;
     run_lagging_frames("unused_counts_ny2", "unused_counts_ny2", 6, 11, 0, 0, "lagging three");
   endtask
 
+  // Count records of lines first to last of every stripe
+  function automatic void set_counts(int frame, int first, int last, logic [1:0] delivery, logic [23:0] count);
+    for (int line = first; line <= last; line++)
+      for (int stripe = 0; stripe < 6; stripe++) count_entry[frame_count_base[frame] + line * 6 + stripe] = {delivery, 6'd0, count};
+  endfunction
+
+  // A stripe's count word of a line, sent with the given tag after delay cycles
+  function automatic void send_count(int frame, int line, int stripe, int tag, int delay);
+    logic [31:0] record = count_entry[frame_count_base[frame] + line * 6 + stripe];
+    schedule_word(frame, {3'(stripe), 5'(tag), record[23:0]}, delay, 0, 0);
+  endfunction
+
+  // Each stripe's count word of a line, sent with the given tag 1 to 4 cycles after the stripe's last
+  // index word of line after_line has left
+  task automatic send_after_line(input int frame, input int line, input int tag, input int after_line);
+    int line_length = frame_ns[frame] * frame_nz[frame];
+    for (int stripe = 0; stripe < 6; stripe++) begin
+      while (index_head <= frame_index_base[frame] + 6 * ((after_line + 1) * line_length - 1) + stripe) @(posedge clk);
+      send_count(frame, line, stripe, tag, 1 + pick(4));
+    end
+  endtask
+
+  task automatic wait_counts_sent(input int frame, input int count, input string what);
+    longint limit = cycle + 2000;
+    while (frame_counts_sent[frame] < count && cycle < limit) @(posedge clk);
+    if (frame_counts_sent[frame] != count)
+      fail($sformatf("bench: %s: %0d count words of case %s returned, expected %0d", what, frame_counts_sent[frame], frame_case[frame], count));
+  endtask
+
+  // Frames of 4, 2, 8 and 8 lines. The first frame's words of lines 0 to 2 come during the second
+  // frame. No other word of the first two frames comes, nor those of the third frame's lines 0 and 1.
+  // At the third frame's start every stripe owes line 3 of the first frame and lines 0 and 1 of the
+  // second. The third frame's line-2 word comes after its own line-2 close and fits no owed line of
+  // either, so it is that frame's count of line 2. Its all-ones count takes every stripe from m 5 up
+  // to 6 at line 4.
+  task automatic test_lagged_current();
+    string what = "frames of 4, 2, 8 and 8 lines with the coder two frames behind";
+    string names [4] = '{"unused_counts_ny4", "unused_counts_ny2", "ones_counts_from_line2", "ones_counts"};
+    int frames [4];
+    counters_t baseline;
+    logic [31:0] data;
+    int drops;
+    set_stalls(0, 0, 0, 0, 1);
+    dma_latency = 8;
+    foreach (frames[order]) begin
+      load_case(names[order], frames[order]);
+      if (frames[order] < 0) return;
+      frame_case[frames[order]] = $sformatf("%s, frame %0d", names[order], order + 1);
+      frame_full_rate[frames[order]] = 1;
+    end
+    set_counts(frames[0], 0, 3, 2'd2, 24'hFF_FFFF);
+    set_counts(frames[1], 0, 1, 2'd2, 24'hFF_FFFF);
+
+    // Each apply is written once the frame before has started, so that frame does not take it
+    configure(frames[0], 1);
+    write_register(REG_STATUS, 32'h0000_3F00);
+    read_counters(baseline);
+    start_frame(frames[0]);
+    wait_samples(frames[0], 6 * frame_nz[frames[0]]);
+    configure(frames[1], 1);
+    start_frame(frames[1]);
+
+    // The first frame's words of lines 0 to 2 in line order, all taken before the third frame starts
+    wait_samples(frames[1], 6 * frame_nz[frames[1]]);
+    for (int line = 0; line < 3; line++)
+      for (int stripe = 0; stripe < 6; stripe++) send_count(frames[0], line, stripe, line, 1 + 6 * line + stripe);
+    configure(frames[2], 1);
+    wait_counts_sent(frames[0], 18, what);
+    start_frame(frames[2]);
+    start_frame(frames[3]);
+    while (!frame_done(frames[1], 0)) @(posedge clk);
+    frame_summary(frames[0]);
+    frame_summary(frames[1]);
+    wait_frame(frames[3]);
+
+    frame_summary(frames[2]);
+    frame_summary(frames[3]);
+    if (frame_first_taken[frames[3]] != frame_last_taken[frames[2]] + 1)
+      fail($sformatf("%s: the fourth frame started %0d cycles after the third frame's last sample, expected 1", what,
+                     frame_first_taken[frames[3]] - frame_last_taken[frames[2]]));
+    if (frame_counts_sent[frames[1]] != 0 || frame_counts_sent[frames[2]] != 36 || frame_counts_sent[frames[3]] != 48)
+      fail($sformatf("bench: %s: %0d, %0d and %0d count words of frames 2 to 4 returned, expected 0, 36 and 48", what,
+                     frame_counts_sent[frames[1]], frame_counts_sent[frames[2]], frame_counts_sent[frames[3]]));
+    report("lagged", $sformatf("frame 3: %s", check_line_limits(frames[2], {what, ", frame 3"})));
+    report("lagged", $sformatf("frame 4: %s", check_line_limits(frames[3], {what, ", frame 4"})));
+
+    // Only the first frame's words of lines 0 to 2 are dropped, as late
+    drops = baseline.drops + 18;
+    check_after(what, drops, drops, baseline.sof, baseline.frames + 4, 6'h3F, frame_config[frames[3]][10]);
+    read_register(REG_COUNT_DROPS, data);
+    report("lagged", $sformatf("COUNT_DROPS up by %0d, expected %0d", int'(data) - baseline.drops, drops - baseline.drops));
+  endtask
+
+  // After a core reset, frames of 2, 2, 4 and 8 lines. Of the first three frames only the third's
+  // line-3 words come, during the fourth frame's line 0 and before its close. Every stripe lags three
+  // frames then, and the word fits neither of the two oldest. It is the third frame's last word and is
+  // discarded, so the fourth frame's prompt all-ones counts are its own and line 2 steps up to m 8.
+  task automatic test_lagged_three_current();
+    string what = "frames of 2, 2, 4 and 8 lines with only the third frame's last words returned";
+    string names [4] = '{"unused_counts_ny2", "unused_counts_ny2", "unused_counts_ny4", "ones_counts"};
+    int frames [4];
+    int closing;
+    counters_t baseline;
+    logic [5:0] earlier, missing;
+    logic [31:0] data;
+    set_stalls(0, 0, 0, 0, 1);
+    dma_latency = 8;
+    pulse_core(4, 0.5 * clk_period, 0.5 * clk_period);
+    foreach (frames[order]) begin
+      load_case(names[order], frames[order]);
+      if (frames[order] < 0) return;
+      frame_case[frames[order]] = $sformatf("%s, frame %0d", names[order], order + 1);
+      frame_full_rate[frames[order]] = 1;
+    end
+    check_flushed({"core reset before the ", what});
+    set_counts(frames[0], 0, 1, 2'd2, 24'hFF_FFFF);
+    set_counts(frames[1], 0, 1, 2'd2, 24'hFF_FFFF);
+    set_counts(frames[2], 0, 3, 2'd2, 24'hFF_FFFF);
+
+    configure(frames[0], 1);
+    write_register(REG_STATUS, 32'h0000_3F00);
+    read_counters(baseline);
+    start_frame(frames[0]);
+    start_frame(frames[1]);
+    wait_samples(frames[1], 6 * frame_nz[frames[1]]);
+    configure(frames[2], 1);
+    start_frame(frames[2]);
+    wait_samples(frames[2], 6 * frame_nz[frames[2]]);
+    configure(frames[3], 1);
+    start_frame(frames[3]);
+
+    // The third frame's line-3 words, taken before the fourth frame's first line-0 close
+    wait_samples(frames[3], 6 * frame_nz[frames[3]]);
+    for (int stripe = 0; stripe < 6; stripe++) send_count(frames[2], 3, stripe, 3, 1 + stripe);
+    wait_counts_sent(frames[2], 6, what);
+    closing = frame_source_first[frames[3]] + 6 * (frame_ns[frames[3]] * frame_nz[frames[3]] - CLOSE_LEAD - 1);
+    if (source_head > closing && cycle >= sample_port_cycle[closing] + CLOSE_DELAY)
+      fail($sformatf("bench: %s: the third frame's line-3 words returned after the fourth frame's line-0 close", what));
+    while (!frame_done(frames[2], 0)) @(posedge clk);
+    for (int order = 0; order < 3; order++) frame_summary(frames[order]);
+
+    // The fourth frame's line-1 close uses its own line-0 count
+    clear_missing_in_line0(frames[3], what, earlier);
+    if (earlier != 6'h3F) fail($sformatf("%s: COUNT_MISSING reads %b after the third frame's closes, expected 111111", what, earlier));
+    read_missing_after_line1(frames[3], what, missing);
+    if (missing != 0) fail($sformatf("%s: the fourth frame's line-1 close leaves COUNT_MISSING %b, expected 000000", what, missing));
+    wait_frame(frames[3]);
+
+    frame_summary(frames[3]);
+    if (frame_counts_sent[frames[0]] != 0 || frame_counts_sent[frames[1]] != 0 || frame_counts_sent[frames[3]] != 48)
+      fail($sformatf("bench: %s: %0d, %0d and %0d count words of frames 1, 2 and 4 returned, expected 0, 0 and 48", what,
+                     frame_counts_sent[frames[0]], frame_counts_sent[frames[1]], frame_counts_sent[frames[3]]));
+    report("lagged three", $sformatf("frame 4: %s, COUNT_MISSING %b after its line-1 close", check_line_limits(frames[3], {what, ", frame 4"}),
+                                     missing));
+
+    check_after(what, baseline.drops, baseline.drops, baseline.sof, baseline.frames + 4, 0, frame_config[frames[3]][10]);
+    read_register(REG_COUNT_DROPS, data);
+    report("lagged three", $sformatf("COUNT_DROPS up by %0d, expected 0", int'(data) - baseline.drops));
+  endtask
+
+  // Two 3-line frames back to back with counts of 0. Each stripe's line-1 word carries tag 30 and is
+  // dropped, which leaves the stripe on line 1, so at the second frame's start it owes lines 1 and 2.
+  // The line-2 words come after that start and are discarded as the first frame's last. Counts of 0
+  // step every stripe down, as the estimate alone does here, so the data are those of unused_counts_ny3.
+  task automatic test_stray_tag();
+    string what = "3-line frames with the first frame's line-1 words tagged 30";
+    int first, second, drops;
+    counters_t baseline;
+    logic [5:0] earlier, missing;
+    logic [31:0] data;
+    set_stalls(0, 0, 0, 0, 1);
+    dma_latency = 8;
+    load_case("unused_counts_ny3", first);
+    load_case("unused_counts_ny3", second);
+    if (first < 0 || second < 0) return;
+    frame_case[first] = "unused_counts_ny3, frame 1";
+    frame_case[second] = "unused_counts_ny3, frame 2";
+    set_counts(first, 0, 2, 2'd0, 24'd0);
+    set_counts(first, 1, 1, 2'd2, 24'd0);
+    set_counts(second, 0, 2, 2'd0, 24'd0);
+    frame_full_rate[first] = 1;
+    frame_full_rate[second] = 1;
+    configure(first, 1);
+    write_register(REG_STATUS, 32'h0000_3F00);
+    read_counters(baseline);
+    start_frame(first);
+    start_frame(second);
+    send_after_line(first, 1, 30, 1);
+
+    // The first frame's line-2 close finds no count, the second frame's line-1 close finds its own
+    clear_missing_in_line0(second, what, earlier);
+    if (earlier != 6'h3F) fail($sformatf("%s: COUNT_MISSING reads %b after the first frame's closes, expected 111111", what, earlier));
+    while (!frame_done(first, 0)) @(posedge clk);
+    frame_summary(first);
+    read_missing_after_line1(second, what, missing);
+    if (missing != 0) fail($sformatf("%s: the second frame's line-1 close leaves COUNT_MISSING %b, expected 000000", what, missing));
+    wait_frame(second);
+
+    frame_summary(second);
+    if (frame_first_taken[second] != frame_last_taken[first] + 1)
+      fail($sformatf("%s: the second frame started %0d cycles after the first frame's last sample, expected 1", what,
+                     frame_first_taken[second] - frame_last_taken[first]));
+    if (frame_counts_sent[first] != 18 || frame_counts_sent[second] != 18)
+      fail($sformatf("bench: %s: %0d and %0d count words returned, expected 18 and 18", what, frame_counts_sent[first],
+                     frame_counts_sent[second]));
+    report("stray tag", $sformatf("frame 2: %s", check_line_limits(second, {what, ", frame 2"})));
+
+    // Only the tag-30 words are dropped
+    drops = baseline.drops + 6;
+    check_after(what, drops, drops, baseline.sof, baseline.frames + 2, 0, frame_config[second][10]);
+    read_register(REG_COUNT_DROPS, data);
+    report("stray tag", $sformatf("COUNT_DROPS up by %0d, expected 6", int'(data) - baseline.drops));
+  endtask
+
+  // Two 33-line frames back to back with counts of 0, but all-ones for the first frame's line 32. Its
+  // line-30 words carry tag 5 and come after line 31, so each stripe stays on line 30, and at the second
+  // frame's start it owes lines 30 to 32. The words of lines 31 and 32 come after the second frame's
+  // line-0 close and ahead of its own line-0 word. Line 31's is dropped as late and line 32's, tagged
+  // 0, is discarded, so the line-1 close uses the new frame's count of 0 and line 2 steps down to m 6.
+  // By line 30 every stripe is at m 0, where the kept bias holds it, so the first frame keeps the data
+  // of zero_counts.
+  task automatic test_stray_tag_late();
+    string what = "33-line frames with the line-30 words tagged 5 and those of lines 31 and 32 late";
+    int first, second, drops;
+    int carried_before = carried_sent;
+    counters_t baseline;
+    logic [5:0] earlier, missing;
+    logic [31:0] data;
+    set_stalls(0, 0, 0, 0, 1);
+    dma_latency = 8;
+    load_case("zero_counts", first);
+    load_case("zero_counts", second);
+    if (first < 0 || second < 0) return;
+    frame_case[first] = "zero_counts, frame 1";
+    frame_case[second] = "zero_counts, frame 2";
+    carry_last_line(first);
+    frame_carry[first] = 2;
+    set_counts(first, 30, 30, 2'd2, 24'd0);
+    frame_full_rate[first] = 1;
+    frame_full_rate[second] = 1;
+    configure(first, 1);
+    write_register(REG_STATUS, 32'h0000_3F00);
+    read_counters(baseline);
+    start_frame(first);
+    start_frame(second);
+    send_after_line(first, 30, 5, 31);
+
+    // The first frame's closes of lines 31 and 32 find no count, the second frame's line-1 close finds its own
+    clear_missing_in_line0(second, what, earlier);
+    if (earlier != 6'h3F) fail($sformatf("%s: COUNT_MISSING reads %b after the first frame's closes, expected 111111", what, earlier));
+    while (!frame_done(first, 0)) @(posedge clk);
+    frame_summary(first);
+    read_missing_after_line1(second, what, missing);
+    if (missing != 0) fail($sformatf("%s: the second frame's line-1 close leaves COUNT_MISSING %b, expected 000000", what, missing));
+    wait_frame(second);
+
+    frame_summary(second);
+    if (frame_first_taken[second] != frame_last_taken[first] + 1)
+      fail($sformatf("%s: the second frame started %0d cycles after the first frame's last sample, expected 1", what,
+                     frame_first_taken[second] - frame_last_taken[first]));
+    if (carried_sent - carried_before != 12 || frame_counts_sent[first] != 198 || frame_counts_sent[second] != 198)
+      fail($sformatf("bench: %s: %0d carried, %0d and %0d count words returned, expected 12, 198 and 198", what,
+                     carried_sent - carried_before, frame_counts_sent[first], frame_counts_sent[second]));
+    report("stray late", $sformatf("frame 2: %s", check_early_limits(second, {what, ", frame 2"})));
+
+    // The tag-5 words and the late words of line 31
+    drops = baseline.drops + 12;
+    check_after(what, drops, drops, baseline.sof, baseline.frames + 2, 0, frame_config[second][10]);
+    read_register(REG_COUNT_DROPS, data);
+    report("stray late", $sformatf("COUNT_DROPS up by %0d, expected 12", int'(data) - baseline.drops));
+  endtask
+
   // Main sequence
   initial begin : main
     string test = "workload";
@@ -3021,6 +3293,10 @@ module pqr_tb;
       "lagging_lengths": run_lagging_frames("unused_counts_ny4", "unused_counts_ny3", 4, 13, 0, 0, "lagging lengths");
       "lagging_lost": test_lagging_lost();
       "lagging_three": test_lagging_three();
+      "lagged_current": test_lagged_current();
+      "lagged_three_current": test_lagged_three_current();
+      "stray_tag": test_stray_tag();
+      "stray_tag_late": test_stray_tag_late();
       default: fail({"unknown test ", names[number]});
     endcase
     repeat (20) @(posedge clk);
