@@ -250,9 +250,6 @@ module pqr_rate_control (
     logic        in_oldest;
     logic        in_second;
     logic        in_third;
-    logic [4:0]  closed_count;
-    logic [4:0]  closed_first;
-    logic [4:0]  close_lead;
     logic [15:0] closes;
     logic        fits_closed;
     logic        moved;
@@ -273,14 +270,7 @@ module pqr_rate_control (
     assign word_current[s] = !(in_oldest || in_second || in_third);
     assign word_discard[s] = (in_oldest && last) || (in_second && last_second) || (in_third && last_third);
 
-    // Lines this stripe has closed in the frame. Stripes close a line within
-    // a few cycles of stripe 0, so its tag tells the difference.
-    assign closed_count = closed_once[s] ? expected_tag[s] + 5'd1 : 5'd0;
-    assign closed_first = closed_once[0] ? expected_tag[0] + 5'd1 : 5'd0;
-    assign close_lead   = closed_count - closed_first;
-    assign closes       = close_lead == 5'd1  ? frame_lines + 16'd1 :
-                          close_lead == 5'd31 ? frame_lines - 16'd1 : frame_lines;
-    assign fits_closed  = closes[15:5] != '0 || word_tag < closes[4:0];
+    assign fits_closed = closes[15:5] != '0 || word_tag < closes[4:0];
 
     assign moved = tracked && word_here[s];
 
@@ -336,6 +326,13 @@ module pqr_rate_control (
     end
 
     assign owing_next = owed_next != '0;
+
+    // Lines this stripe has closed in the frame
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) closes <= '0;
+      else if (frame_start) closes <= '0;
+      else if (close_here) closes <= closes + 16'd1;
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
