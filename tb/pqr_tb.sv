@@ -3137,6 +3137,85 @@ module pqr_tb;
     report("lagged three", $sformatf("COUNT_DROPS up by %0d, expected 0", int'(data) - baseline.drops));
   endtask
 
+  // Frames of 4, 4 and 8 lines after a core reset. The first frame's words of lines 0 to 2 come during
+  // the second frame and its line-3 words never come, so at the third frame's start every stripe lags
+  // two frames. The second frame's words come early in the third frame. Its line-0 word fits no owed
+  // line of the first frame and is the second frame's, dropped as late, and the stripe then lags that
+  // frame alone. Its line-3 word is discarded, so the third frame's own all-ones counts that follow are
+  // used and line 2 steps up to m 8. A stripe that still lagged two frames would take them for the
+  // second frame's.
+  task automatic test_lagged_second();
+    string what = "frames of 4, 4 and 8 lines with the first frame's line-3 words lost and the coder a frame behind";
+    string names [3] = '{"unused_counts_ny4", "unused_counts_ny4", "ones_counts"};
+    int frames [3];
+    int drops;
+    counters_t baseline;
+    logic [5:0] earlier, missing;
+    logic [31:0] data;
+    set_stalls(0, 0, 0, 0, 1);
+    dma_latency = 8;
+    pulse_core(4, 0.5 * clk_period, 0.5 * clk_period);
+    foreach (frames[order]) begin
+      load_case(names[order], frames[order]);
+      if (frames[order] < 0) return;
+      frame_case[frames[order]] = $sformatf("%s, frame %0d", names[order], order + 1);
+      frame_full_rate[frames[order]] = 1;
+    end
+    check_flushed({"core reset before the ", what});
+    set_counts(frames[0], 0, 3, 2'd2, 24'hFF_FFFF);
+    set_counts(frames[1], 0, 3, 2'd2, 24'hFF_FFFF);
+
+    configure(frames[0], 1);
+    write_register(REG_STATUS, 32'h0000_3F00);
+    read_counters(baseline);
+    start_frame(frames[0]);
+    start_frame(frames[1]);
+
+    // First frame's words in the second
+    wait_samples(frames[1], 6 * frame_nz[frames[1]]);
+    for (int line = 0; line < 3; line++)
+      for (int stripe = 0; stripe < 6; stripe++) send_count(frames[0], line, stripe, line, 1 + 6 * line + stripe);
+    configure(frames[2], 1);
+    wait_counts_sent(frames[0], 18, what);
+    start_frame(frames[2]);
+
+    // Second frame's words in the third
+    wait_samples(frames[2], 6 * frame_nz[frames[2]]);
+    for (int line = 0; line < 4; line++)
+      for (int stripe = 0; stripe < 6; stripe++) send_count(frames[1], line, stripe, line, 1 + 6 * line + stripe);
+    wait_counts_sent(frames[1], 24, what);
+    if (frame_counts_sent[frames[2]] != 0)
+      fail($sformatf("bench: %s: %0d count words of the third frame returned before the second frame's last", what,
+                     frame_counts_sent[frames[2]]));
+    read_register(REG_COUNT_DROPS, data);
+    if (int'(data) != baseline.drops + 36)
+      fail($sformatf("%s: COUNT_DROPS up by %0d after the second frame's words, expected 36", what, int'(data) - baseline.drops));
+    report("lagged second", $sformatf("COUNT_DROPS up by %0d after the second frame's words", int'(data) - baseline.drops));
+
+    // Third frame's own counts used
+    clear_missing_in_line0(frames[2], what, earlier);
+    if (earlier != 6'h3F) fail($sformatf("%s: COUNT_MISSING reads %b after the second frame's closes, expected 111111", what, earlier));
+    while (!frame_done(frames[1], 0)) @(posedge clk);
+    frame_summary(frames[0]);
+    frame_summary(frames[1]);
+    read_missing_after_line1(frames[2], what, missing);
+    if (missing != 0) fail($sformatf("%s: the third frame's line-1 close leaves COUNT_MISSING %b, expected 000000", what, missing));
+    wait_frame(frames[2]);
+
+    frame_summary(frames[2]);
+    if (frame_counts_sent[frames[2]] != 48)
+      fail($sformatf("bench: %s: %0d count words of the third frame returned, expected 48", what, frame_counts_sent[frames[2]]));
+    for (int order = 0; order < 3; order++)
+      report("lagged second", $sformatf("frame %0d: %s", order + 1, check_line_limits(frames[order], $sformatf("%s, frame %0d", what, order + 1))));
+
+    // Late words of lines 0 to 2
+    drops = baseline.drops + 36;
+    check_after(what, drops, drops, baseline.sof, baseline.frames + 3, 0, frame_config[frames[2]][10]);
+    read_register(REG_COUNT_DROPS, data);
+    report("lagged second", $sformatf("COUNT_DROPS up by %0d, expected %0d, COUNT_MISSING %b after the third frame's line-1 close",
+                                      int'(data) - baseline.drops, drops - baseline.drops, missing));
+  endtask
+
   // Two 3-line frames back to back with counts of 0. Each stripe's line-1 word carries tag 30 and is
   // dropped, which leaves the stripe on line 1, so at the second frame's start it owes lines 1 and 2.
   // The line-2 words come after that start and are discarded as the first frame's last. Counts of 0
@@ -3249,6 +3328,74 @@ module pqr_tb;
     report("stray late", $sformatf("COUNT_DROPS up by %0d, expected 12", int'(data) - baseline.drops));
   endtask
 
+  // Three 8-line frames back to back after a core reset, with all-ones counts. The first frame's
+  // line-7 words never come, so at the second frame's start every stripe owes that line. Early in the
+  // second frame's line 0 the coder repeats its line-6 word, which fits neither the owed line nor a
+  // closed line of the new frame. It is dropped and leaves the stripe at the new frame's line 0, so the
+  // second frame's counts are used, and its line-7 words, which come after the third frame starts, are
+  // discarded uncounted. A stripe left on line 1 would still owe a line after them and count them as
+  // late.
+  task automatic test_lagged_duplicate();
+    string what = "8-line frames with the first frame's line-7 words lost and its line-6 words repeated";
+    int frames [3];
+    int closing, drops;
+    counters_t baseline;
+    logic [31:0] data;
+    set_stalls(0, 0, 0, 0, 1);
+    dma_latency = 8;
+    pulse_core(4, 0.5 * clk_period, 0.5 * clk_period);
+    foreach (frames[order]) begin
+      load_case("ones_counts", frames[order]);
+      if (frames[order] < 0) return;
+      frame_case[frames[order]] = $sformatf("ones_counts, frame %0d", order + 1);
+      frame_full_rate[frames[order]] = 1;
+    end
+    check_flushed({"core reset before the ", what});
+    set_counts(frames[0], 7, 7, 2'd2, 24'hFF_FFFF);
+
+    configure(frames[0], 1);
+    write_register(REG_STATUS, 32'h0000_3F00);
+    read_counters(baseline);
+    foreach (frames[order]) start_frame(frames[order]);
+
+    // Repeated line-6 words
+    wait_samples(frames[1], 6 * frame_nz[frames[1]]);
+    for (int stripe = 0; stripe < 6; stripe++) send_count(frames[0], 6, stripe, 6, 1 + stripe);
+    wait_counts_sent(frames[0], 48, what);
+    closing = frame_source_first[frames[1]] + 6 * (frame_ns[frames[1]] * frame_nz[frames[1]] - CLOSE_LEAD - 1);
+    if (source_head > closing && cycle >= sample_port_cycle[closing] + CLOSE_DELAY)
+      fail($sformatf("bench: %s: the repeated line-6 words returned after the second frame's line-0 close", what));
+    read_register(REG_COUNT_DROPS, data);
+    if (int'(data) != baseline.drops + 6)
+      fail($sformatf("%s: COUNT_DROPS up by %0d after the repeated words, expected 6", what, int'(data) - baseline.drops));
+    report("lagged duplicate", $sformatf("COUNT_DROPS up by %0d after the repeated words", int'(data) - baseline.drops));
+
+    // Last words after the next start
+    while (source_head <= frame_source_first[frames[2]]) @(posedge clk);
+    if (frame_counts_sent[frames[1]] != 42)
+      fail($sformatf("bench: %s: %0d count words of the second frame returned before the third frame started, expected 42", what,
+                     frame_counts_sent[frames[1]]));
+    wait_frame(frames[2]);
+
+    foreach (frames[order]) begin
+      frame_summary(frames[order]);
+      if (order > 0 && frame_first_taken[frames[order]] != frame_last_taken[frames[order - 1]] + 1)
+        fail($sformatf("%s: frame %0d started %0d cycles after the last sample of the frame before, expected 1", what, order + 1,
+                       frame_first_taken[frames[order]] - frame_last_taken[frames[order - 1]]));
+    end
+    if (frame_counts_sent[frames[0]] != 48 || frame_counts_sent[frames[1]] != 48 || frame_counts_sent[frames[2]] != 48)
+      fail($sformatf("bench: %s: %0d, %0d and %0d count words returned, expected 48 each", what, frame_counts_sent[frames[0]],
+                     frame_counts_sent[frames[1]], frame_counts_sent[frames[2]]));
+    foreach (frames[order])
+      report("lagged duplicate", $sformatf("frame %0d: %s", order + 1, check_line_limits(frames[order], $sformatf("%s, frame %0d", what, order + 1))));
+
+    // Only the repeated words dropped
+    drops = baseline.drops + 6;
+    check_after(what, drops, drops, baseline.sof, baseline.frames + 3, 0, frame_config[frames[2]][10]);
+    read_register(REG_COUNT_DROPS, data);
+    report("lagged duplicate", $sformatf("COUNT_DROPS up by %0d, expected 6", int'(data) - baseline.drops));
+  endtask
+
   // Main sequence
   initial begin : main
     string test = "workload";
@@ -3297,6 +3444,8 @@ module pqr_tb;
       "lagged_three_current": test_lagged_three_current();
       "stray_tag": test_stray_tag();
       "stray_tag_late": test_stray_tag_late();
+      "lagged_duplicate": test_lagged_duplicate();
+      "lagged_second": test_lagged_second();
       default: fail({"unknown test ", names[number]});
     endcase
     repeat (20) @(posedge clk);
