@@ -103,23 +103,36 @@ module pqr_rate_estimate (
   // Code parameter at R2
   // The test G * 2^(j+1) <= A + floor(49 G / 128) passes for j = 1..k and
   // fails above, so the passes form a thermometer code and k is its length.
-  // We encode it directly, since a count of the passes is a chain of adders
-  // on the path from the RATE read. The j = 0 test is not needed because k
-  // is 0 whether it passes or not.
-  logic [22:0] accumulator;
-  logic [5:0]  counter;
-  logic [11:0] counter_times_49;
-  logic [22:0] threshold;
-  logic [14:1] fits;
-  logic [3:0]  k;
+  // The j = 0 test is not needed because k is 0 whether it passes or not.
+  // We make each test as A >= G * 2^(j+1) - c, with c = floor(49 G / 128),
+  // whose bound depends on G alone, so no carry chain through A lies on the
+  // path from the RATE read. The bound is never negative since c < 4 G.
+  // From j = 4 on c (at most 24) is below 2^(j+1), so a nonzero c takes one
+  // from G and leaves 2^(j+1) - c in the low bits.
+  logic [22:0]       accumulator;
+  logic [5:0]        counter;
+  logic [11:0]       counter_times_49;
+  logic [4:0]        offset;
+  logic [5:0]        counter_less;
+  logic [4:0]        offset_negated;
+  logic [14:1][22:0] bound;
+  logic [14:1]       fits;
+  logic [3:0]        k;
 
   assign accumulator      = rate_read[22:0];
   assign counter          = rate_read[28:23];
   assign counter_times_49 = {counter, 5'b0} + {1'b0, counter, 4'b0} + {6'b0, counter};
-  assign threshold        = accumulator + 23'(counter_times_49[11:7]);
+  assign offset           = counter_times_49[11:7];
+  assign counter_less     = counter - 6'(offset != '0);
+  assign offset_negated   = 5'd0 - offset;
 
   always_comb begin
-    for (int j = 1; j <= 14; j++) fits[j] = (23'(counter) << (j + 1)) <= threshold;
+    for (int j = 1; j <= 3; j++) bound[j] = (23'(counter) << (j + 1)) - 23'(offset);
+    for (int j = 4; j <= 14; j++) begin
+      bound[j] = (23'(counter_less) << (j + 1)) | 23'(offset_negated);
+      if (offset != '0) bound[j] = bound[j] | ((23'd1 << (j + 1)) - 23'd32);
+    end
+    for (int j = 1; j <= 14; j++) fits[j] = accumulator >= bound[j];
   end
 
   assign k[3] = fits[8];
