@@ -223,7 +223,8 @@ Unlisted fields read 0 and ignore writes. COUNT_DROPS, SOF_ERRORS, FRAMES,
 LIMITS and the COUNT_MISSING bits belong to the core: rst_n clears them and
 lite_rst_n does not. SOF_ERRORS and FRAMES count one clk cycle after the
 sample that breaks a framing rule is taken or discarded, and after the
-frame's last index enters the output FIFO.
+frame's last index enters the output FIFO. COUNT_DROPS counts a dropped word
+at the second clk edge after the edge at which s_count takes it.
 
 Access rules
 ~~~~~~~~~~~~

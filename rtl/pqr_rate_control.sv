@@ -105,7 +105,6 @@ module pqr_rate_control (
   // Count word input
   logic        word_valid;
   logic [31:0] word;
-  logic        word_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -117,14 +116,12 @@ module pqr_rate_control (
     end
   end
 
-  pqr_clock_gate u_gate_word (
-    .clk       (clk),
-    .enable    (s_count_tvalid && s_count_tready),
-    .scan_en   (scan_en),
-    .gated_clk (word_clk)
-  );
-
-  always_ff @(posedge word_clk) word <= s_count_tdata;
+  // The word register takes an enable, not a clock gate: a gated branch
+  // reaches its registers later than the rest of the tree, and the word
+  // starts the longest paths of the count return.
+  always_ff @(posedge clk) begin
+    if (s_count_tvalid && s_count_tready) word <= s_count_tdata;
+  end
 
   // Per-stripe state
   // The coder returns each stripe's words in line order, so a stripe keeps
@@ -413,6 +410,7 @@ module pqr_rate_control (
   logic [STRIPES-1:0] missing_set;
   logic [STRIPES-1:0] clear_seen;
   logic [STRIPES-1:0] clear_now;
+  logic               drop_seen;
 
   assign clear_now = missing_clear & ~clear_seen;
 
@@ -426,10 +424,13 @@ module pqr_rate_control (
       count_missing <= '0;
       count_drops   <= '0;
       clear_seen    <= '0;
+      drop_seen     <= 1'b0;
     end else begin
       count_missing <= (count_missing & ~clear_now) | missing_set;
       clear_seen    <= missing_clear;
-      if (drop && count_drops != 16'hFFFF) count_drops <= count_drops + 1'b1;
+      // A drop counts a cycle after its word is judged, off that word's path.
+      drop_seen     <= drop;
+      if (drop_seen && count_drops != 16'hFFFF) count_drops <= count_drops + 1'b1;
     end
   end
 
