@@ -29,7 +29,9 @@ run r28 missed that setup, so the placement now builds the net as a tree.
 R27 showed that R24's fix held only for a coder less than a line late; the
 rule was changed and taken through run r30 with R26's tree. R28 showed that
 R27's rule still held only across one frame start, so each stripe now keeps
-its place in the coder's word stream over up to three ended frames.
+its place in the coder's word stream over up to three ended frames. R29 and
+R30 were faults of that place logic, with a word that fits no lagged frame
+and with a word that fits no line at all.
 
 .. list-table::
    :header-rows: 1
@@ -396,3 +398,41 @@ its place in the coder's word stream over up to three ended frames.
        of exactly three frames, and kill sign-off's mutants of them (run
        frames). test_rate shows rate_hold's words all dropped after
        rate_open, then resets the core.
+   * - R29
+     - Ns 8, Nz 4, LIMIT 8, rate control on, counts 0xFFFFFF, frames of
+       4, 2, 8 and 8 lines. The first frame's words of lines 0 to 2 come
+       during the second frame, no further word comes until the third
+       frame's line 2, and from then on each word comes one cycle after
+       its line. At the third frame's start every stripe lags two frames.
+       The third frame's line-2 word fits no owed line of either, so it is
+       that frame's count, but it was dropped: the close of line 3 kept
+       the last bias, set COUNT_MISSING, and line 4 ran at m = 4 in place
+       of 6. With three lagged frames the third frame's last word was
+       dropped and the fourth frame's words of lines 0 to 3 were taken
+       for the third's (line 2 at m = 6 in place of 8).
+     - high
+     - A word that fits no owed line of the oldest lagged frame is tried
+       against each later lagged frame from its line 0 and then against
+       the frame being closed, where it is judged as usual.
+     - Bench tests lagged_current and lagged_three_current (run
+       count_delay) fail on the RTL before the fix and pass after it;
+       lagged_second (same run) covers a word of the second lagged frame
+       and kills a mutant of that lag step.
+   * - R30
+     - Ns 8, Nz 4, Ny 3, rate control on, two frames back to back, the
+       first frame's line-1 words tagged 30 and its line-2 words after the
+       second frame's start. The stray word left its stripe owing a line
+       of tag 31, so the late line-2 words fit nothing and were dropped:
+       COUNT_DROPS grew by 12 in place of 6. With Ny 33 and the line-30
+       words tagged 5, the first frame's line-32 word was taken as the
+       second frame's line-0 count (line 2 at m = 8 in place of 6).
+     - high
+     - A word that fits no closed line from the stripe's place (a
+       duplicate or a wrong tag) belongs to no line and leaves the place
+       where it was. One passed on from a lagged frame leaves the stripe
+       at line 0 of the frame being closed. The plan, Count return, says
+       so.
+     - Bench tests stray_tag and stray_tag_late (run stall_pattern) fail
+       on the RTL before the fix and pass after it; lagged_duplicate
+       (same run) repeats a word of the ended frame at the new frame's
+       start and kills a mutant of the place it leaves.
