@@ -37,7 +37,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=modes", "+test=sizes", "+test=rate,missing_clear", "+test=stalls +seed=1", "+test=stalls +seed=2", "+test=resets", "+test=lite", "+test=frames,count_frames,late_coder,late_last_lines,lagging_frames,lagging_frames_ny5,lagging_drops,lagging_lengths,lagging_lost,lagging_three", "+test=closed", "+test=stall_pattern,lost_last_words,stray_tag,stray_tag_late,lagged_duplicate", "+test=count_delay,lagged_current,lagged_three_current,lagged_second"]
+    "plusargs": ["+test=workload", "+test=modes", "+test=sizes", "+test=rate,missing_clear", "+test=stalls +seed=1", "+test=stalls +seed=2", "+test=resets", "+test=lite", "+test=frames,count_frames,late_coder,late_last_lines,lagging_frames,lagging_frames_ny5,lagging_drops,lagging_lengths,lagging_lost,lagging_three", "+test=closed", "+test=stall_pattern,lost_last_words,stray_tag,stray_tag_late,lagged_duplicate", "+test=count_delay,lagged_current,lagged_three_current,lagged_second,lagged_second_last,lagged_three_second_last,lagged_third,lagged_third_lost"]
   },
   "spec": "doc/plan.rst",
   "model": "model/pqr_model.py",

@@ -3396,6 +3396,190 @@ module pqr_tb;
     report("lagged duplicate", $sformatf("COUNT_DROPS up by %0d, expected 6", int'(data) - baseline.drops));
   endtask
 
+  // Coder frames behind
+  int behind_drops = 0;
+  int old_words_sent = 0;
+
+  // After a core reset, frames of the named cases back to back, each applied once the frame before has
+  // started. No count word of any but the last frame comes, except the first frame's words of lines 0
+  // to early_lines - 1, which come during the second frame and are dropped as late.
+  task automatic start_frames_behind(input string names [], input int early_lines, input string what, input string group,
+                                     output int frames [], output counters_t baseline);
+    set_stalls(0, 0, 0, 0, 1);
+    dma_latency = 8;
+    pulse_core(4, 0.5 * clk_period, 0.5 * clk_period);
+    frames = new[names.size()];
+    foreach (frames[order]) begin
+      load_case(names[order], frames[order]);
+      if (frames[order] < 0) begin
+        frames.delete();
+        return;
+      end
+      frame_case[frames[order]] = $sformatf("%s, frame %0d", names[order], order + 1);
+      frame_full_rate[frames[order]] = 1;
+      if (order < names.size() - 1) set_counts(frames[order], 0, frame_ny[frames[order]] - 1, 2'd2, 24'hFF_FFFF);
+    end
+    check_flushed({"core reset before the ", what});
+
+    configure(frames[0], 1);
+    write_register(REG_STATUS, 32'h0000_3F00);
+    read_counters(baseline);
+    behind_drops = baseline.drops;
+    old_words_sent = 0;
+    start_frame(frames[0]);
+    for (int order = 1; order < frames.size(); order++) begin
+      wait_samples(frames[order - 1], 6 * frame_nz[frames[order - 1]]);
+      if (order == 2) send_lines(frames[0], 0, early_lines - 1, 6 * early_lines, what, group);
+      configure(frames[order], 1);
+      start_frame(frames[order]);
+    end
+  endtask
+
+  // Each stripe's words of lines first to last of a frame in line order, then COUNT_DROPS
+  task automatic send_lines(input int frame, input int first, input int last, input int drops, input string what,
+                            input string group);
+    logic [31:0] data;
+    int count = frame_counts_sent[frame] + 6 * (last - first + 1);
+    string lines = first == last ? $sformatf("line %0d", first) : $sformatf("lines %0d to %0d", first, last);
+    for (int line = first; line <= last; line++)
+      for (int stripe = 0; stripe < 6; stripe++) send_count(frame, line, stripe, line, 1 + 6 * (line - first) + stripe);
+    old_words_sent += 6 * (last - first + 1);
+    wait_counts_sent(frame, count, what);
+    repeat (4) @(posedge clk);
+    read_register(REG_COUNT_DROPS, data);
+    if (int'(data) != behind_drops + drops)
+      fail($sformatf("%s: COUNT_DROPS up by %0d after the words of %s of %s, expected %0d", what, int'(data) - behind_drops, lines,
+                     frame_case[frame], drops));
+    report(group, $sformatf("COUNT_DROPS up by %0d after the words of %s of %s", int'(data) - behind_drops, lines, frame_case[frame]));
+  endtask
+
+  // Old words early in the last frame
+  function automatic void check_line0_words(int frames [], string what, string group);
+    int last = frames[frames.size() - 1];
+    int closing = frame_source_first[last] + 6 * (frame_ns[last] * frame_nz[last] - CLOSE_LEAD - 1);
+    if (source_head > closing && cycle >= sample_port_cycle[closing] + CLOSE_DELAY)
+      fail($sformatf("bench: %s: the old frames' words returned after the last frame's line-0 close", what));
+    if (frame_counts_sent[last] != 0)
+      fail($sformatf("bench: %s: %0d of the last frame's own words returned among the old frames' words", what, frame_counts_sent[last]));
+    report(group, $sformatf("old frames' words all taken %0d cycles after the last frame's first sample, before its line-0 close and its own words",
+                            cycle - frame_first_taken[last]));
+  endfunction
+
+  // The last frame on its own prompt counts
+  // COUNT_MISSING must read all ones after the old frames' closes and clear after the last frame's
+  // line-1 close, every frame must match the model, and COUNT_DROPS must have grown by drops in all.
+  task automatic finish_frames_behind(input int frames [], input int drops, input counters_t baseline, input string what,
+                                      input string group);
+    int last = frames[frames.size() - 1];
+    int old_words;
+    logic [5:0] earlier, missing;
+    logic [31:0] data;
+    clear_missing_in_line0(last, what, earlier);
+    if (earlier != 6'h3F) fail($sformatf("%s: COUNT_MISSING reads %b after the old frames' closes, expected 111111", what, earlier));
+    while (!frame_done(frames[frames.size() - 2], 0)) @(posedge clk);
+    for (int order = 0; order < frames.size() - 1; order++) frame_summary(frames[order]);
+    read_missing_after_line1(last, what, missing);
+    if (missing != 0) fail($sformatf("%s: the last frame's line-1 close leaves COUNT_MISSING %b, expected 000000", what, missing));
+    wait_frame(last);
+
+    frame_summary(last);
+    old_words = 0;
+    for (int order = 0; order < frames.size() - 1; order++) old_words += frame_counts_sent[frames[order]];
+    if (old_words != old_words_sent || frame_counts_sent[last] != 6 * frame_ny[last])
+      fail($sformatf("bench: %s: %0d count words of the old frames and %0d of the last returned, expected %0d and %0d", what,
+                     old_words, frame_counts_sent[last], old_words_sent, 6 * frame_ny[last]));
+    foreach (frames[order])
+      report(group, $sformatf("frame %0d: %s", order + 1, check_line_limits(frames[order], $sformatf("%s, frame %0d", what, order + 1))));
+    check_after(what, baseline.drops + drops, baseline.drops + drops, baseline.sof, baseline.frames + frames.size(), 0,
+                frame_config[last][10]);
+    read_register(REG_COUNT_DROPS, data);
+    report(group, $sformatf("COUNT_DROPS up by %0d, expected %0d, COUNT_MISSING %b after the old frames and %b after the last frame's line-1 close",
+                            int'(data) - baseline.drops, drops, earlier, missing));
+  endtask
+
+  // Frames of 4, 2 and 8 lines after a core reset. The first frame's words of lines 0 to 2 come during
+  // the second frame and are dropped as late, 18 in all, so at the third frame's start every stripe owes
+  // line 3 of the first frame and lags two frames. Early in the third frame's line 0 the second frame's
+  // line-1 words come. Tag 1 fits no owed line of the first frame and is the second frame's last line,
+  // so they are discarded uncounted and COUNT_DROPS stays up by 18. Each stripe is then at the third
+  // frame's line 0, and that frame's prompt all-ones counts are used, so line 2 steps up to m 8 as in
+  // ones_counts. A stripe left lagging would drop the line-0 words as the second frame's.
+  task automatic test_lagged_second_last();
+    string what = "frames of 4, 2 and 8 lines with the coder two frames behind and the second frame's last words";
+    string group = "second last";
+    int frames [];
+    counters_t baseline;
+    start_frames_behind('{"unused_counts_ny4", "unused_counts_ny2", "ones_counts"}, 3, what, group, frames, baseline);
+    if (frames.size() == 0) return;
+
+    wait_samples(frames[2], 6 * frame_nz[frames[2]]);
+    send_lines(frames[1], 1, 1, 18, what, group);
+    check_line0_words(frames, what, group);
+    finish_frames_behind(frames, 18, baseline, what, group);
+  endtask
+
+  // Frames of 4, 2, 3 and 8 lines after a core reset. The first frame's words of lines 0 to 2 come
+  // during the second frame, so at the fourth frame's start every stripe owes line 3 of the first frame
+  // and all of the second and third, and lags three frames. Early in the fourth frame's line 0 the
+  // second frame's line-1 words come and are discarded as its last, and each stripe then lags the third
+  // frame alone from its line 0. That frame's words follow, one line at a time. Those of lines 0 and 1
+  // are dropped as late and those of line 2 discarded, so COUNT_DROPS is up by 18, 24, 30 and 30 after
+  // each line's words. A stripe put at the fourth frame's line 0 instead would hold the line-0 word
+  // uncounted. The fourth frame's prompt all-ones counts are then its own, and line 2 steps up to m 8.
+  task automatic test_lagged_three_second_last();
+    string what = "frames of 4, 2, 3 and 8 lines with the coder three frames behind and the second frame's last words";
+    string group = "three second";
+    int frames [];
+    counters_t baseline;
+    start_frames_behind('{"unused_counts_ny4", "unused_counts_ny2", "unused_counts_ny3", "ones_counts"}, 3, what, group, frames,
+                        baseline);
+    if (frames.size() == 0) return;
+
+    wait_samples(frames[3], 6 * frame_nz[frames[3]]);
+    send_lines(frames[1], 1, 1, 18, what, group);
+    for (int line = 0; line < 3; line++) send_lines(frames[2], line, line, line < 2 ? 24 + 6 * line : 30, what, group);
+    check_line0_words(frames, what, group);
+    finish_frames_behind(frames, 30, baseline, what, group);
+  endtask
+
+  // Frames of 4, 2, 5 and 8 lines after a core reset. As above, every stripe lags three frames at the
+  // fourth frame's start and owes line 3 of the first. Early in the fourth frame's line 0 the third
+  // frame's line-2 words come. Tag 2 fits neither the first frame's line 3 nor any line of the second,
+  // and is a line of the third but not its last, so they are dropped as late and COUNT_DROPS is up by
+  // 24. Each stripe then lags the third frame alone and owes its lines 3 and 4.
+  //
+  // With rest, their words follow. The line-3 words are dropped as late and the line-4 words discarded,
+  // so COUNT_DROPS is up by 30 after each. A stripe still lagging the first frame would discard the
+  // tag-3 words as its last line's, and one at the fourth frame would drop the line-4 words.
+  //
+  // Without rest, they are lost and the fourth frame's own words come next. Tags 0 to 2 fit no owed
+  // line, so those words are the fourth frame's, and COUNT_DROPS stays up by 24. A stripe that owed the
+  // third frame from line 0 would drop the fourth frame's words of lines 0 to 3 as late.
+  //
+  // Either way the fourth frame's prompt all-ones counts are its own, and line 2 steps up to m 8.
+  task automatic test_lagged_third(input bit rest);
+    string what = "frames of 4, 2, 5 and 8 lines with the coder three frames behind and the third frame's words from line 2";
+    string group = "lagged third";
+    int frames [];
+    counters_t baseline;
+    if (!rest) begin
+      what = "frames of 4, 2, 5 and 8 lines with the coder three frames behind and the third frame's words of line 2 alone";
+      group = "third lost";
+    end
+    start_frames_behind('{"unused_counts_ny4", "unused_counts_ny2", "unused_counts_ny5", "ones_counts"}, 3, what, group, frames,
+                        baseline);
+    if (frames.size() == 0) return;
+
+    wait_samples(frames[3], 6 * frame_nz[frames[3]]);
+    send_lines(frames[2], 2, 2, 24, what, group);
+    if (rest) begin
+      send_lines(frames[2], 3, 3, 30, what, group);
+      send_lines(frames[2], 4, 4, 30, what, group);
+    end
+    check_line0_words(frames, what, group);
+    finish_frames_behind(frames, rest ? 30 : 24, baseline, what, group);
+  endtask
+
   // Main sequence
   initial begin : main
     string test = "workload";
@@ -3446,6 +3630,10 @@ module pqr_tb;
       "stray_tag_late": test_stray_tag_late();
       "lagged_duplicate": test_lagged_duplicate();
       "lagged_second": test_lagged_second();
+      "lagged_second_last": test_lagged_second_last();
+      "lagged_three_second_last": test_lagged_three_second_last();
+      "lagged_third": test_lagged_third(1);
+      "lagged_third_lost": test_lagged_third(0);
       default: fail({"unknown test ", names[number]});
     endcase
     repeat (20) @(posedge clk);
