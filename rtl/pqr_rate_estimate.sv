@@ -232,13 +232,14 @@ module pqr_rate_estimate (
   end
 
   // Close of E(y)
-  logic close_clk;
-
-  pqr_clock_gate u_gate_close (.clk(clk), .enable(close_event), .scan_en(scan_en), .gated_clk(close_clk));
-
-  always_ff @(posedge close_clk) begin
-    close_stripe   <= r4_stripe;
-    close_estimate <= 24'(line_total);
+  // These registers take an enable, not a clock gate: a gated branch reaches
+  // its registers later than the rest of the tree, and close_stripe starts
+  // the rate controller's bias selection.
+  always_ff @(posedge clk) begin
+    if (close_event) begin
+      close_stripe   <= r4_stripe;
+      close_estimate <= 24'(line_total);
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
