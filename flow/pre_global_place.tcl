@@ -125,3 +125,54 @@ dict for {stage flops} $stages {
     }
 }
 puts "bypass: placed [llength [dict get $stages stage1]] flops a stage"
+
+# Bypass reset synchronizer beside the stage 1 column
+# bypass_rst_n has 5 ns from the west pin to the first stage. The
+# synchronizer's own loads, the two valid flops, leave the placer free to
+# put it anywhere between the columns, far from the pin, so its cells stand
+# just east of the stage 1 flops, one a row from the pin's height up, each
+# with room for its largest drive.
+set pin_y 0
+foreach bpin [[$block findBTerm bypass_rst_n] getBPins] {
+    set pin_y [expr {([[$bpin getBBox] yMin] + [[$bpin getBBox] yMax]) / 2}]
+}
+set column [expr {round(([dict get $bypass_columns stage1] + 30) * $units)}]
+set index [lsearch -integer -bisect $heights $pin_y]
+set placed 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {![string match "u_rst_bypass/*" [$inst getName]]} continue
+    regexp {^(.*)_\d+$} [[$inst getMaster] getName] -> family
+    set width 0
+    foreach size {1 2 4 8 16} {
+        set master [[ord::get_db] findMaster ${family}_$size]
+        if {$master ne "NULL"} { set width [expr {max($width, [$master getWidth])}] }
+    }
+    incr index
+    set y [lindex $heights $index]
+    set segment NULL
+    foreach row [dict get $rows $y] {
+        set box [$row getBBox]
+        if {[$box xMin] <= $column && $column < [$box xMax]} { set segment $row }
+    }
+    if {$segment eq "NULL"} {
+        error "bypass: no row for the reset synchronizer, [expr {double($y) / $units}] um up"
+    }
+    set origin [lindex [$segment getOrigin] 0]
+    set x [expr {$origin + (($column - $origin + $site_width - 1) / $site_width) * $site_width}]
+    if {[dict exists $taps $y]} {
+        foreach tap [lsort -integer -increasing -index 0 [dict get $taps $y]] {
+            lassign $tap tap_x tap_width
+            if {$x < $tap_x + $tap_width && $tap_x < $x + $width} { set x [expr {$tap_x + $tap_width}] }
+        }
+    }
+    if {$x + $width > [[$segment getBBox] xMax]} {
+        error "bypass: [$inst getName] does not fit its row"
+    }
+    $inst setPlacementStatus PLACED
+    $inst setOrient [$segment getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr placed
+}
+if {$placed < 4} { error "bypass: found $placed cells of u_rst_bypass" }
+puts "bypass: reset synchronizer's $placed cells placed at [expr {double($column) / $units}] um"
