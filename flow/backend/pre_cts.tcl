@@ -153,6 +153,26 @@ foreach inst [$block getInsts] {
 puts "pre_cts: core reset synchronizer moved to ([expr {[lindex $centre 0] / $units}], [expr {[lindex $centre 1] / $units}]) um,\
     [llength $buffers] buffers removed ahead of [llength $sinks] loads"
 
+# Bypass reset input
+# The global placement can leave the wire from bypass_rst_n to its
+# synchronizer strung through buffers far east of both, and the long-net
+# split below would only add buffers along that detour. So every buffer
+# after the pin's input buffer goes, and the split buffers the direct wire.
+set input_buffer [lindex [lmap load [[[$block findBTerm bypass_rst_n] getNet] getITerms] {$load getInst}] 0]
+if {$input_buffer eq "" || ![pqr_is_buffer $input_buffer]} {
+    error "pre_cts: bypass_rst_n has no input buffer"
+}
+lassign [pqr_reset_tree [[$input_buffer findITerm X] getNet]] buffers sinks
+foreach sink $sinks {
+    if {![string match {u_rst_bypass/*} [[$sink getInst] getName]]} {
+        error "pre_cts: bypass_rst_n reaches [[$sink getInst] getName] outside its synchronizer"
+    }
+}
+if {[llength $buffers]} {
+    remove_buffers {*}[lmap buffer $buffers {$buffer getName}]
+}
+puts "pre_cts: [llength $buffers] buffers removed between bypass_rst_n's input buffer and its synchronizer"
+
 # Clock gates at the leaves and the clk and lite_clk trees
 # lite_clk takes as many levels as clk, since the two are edge-aligned at the
 # block. bypass_clk is left to the tree builder.
