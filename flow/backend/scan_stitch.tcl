@@ -174,6 +174,23 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set last [expr {($chain + 1) * $count / 8 - 1}]
     lappend chains [list clk [lmap item [lrange $core_flops $first $last] {lindex $item 0}]]
 }
+# A synchronizer's first stage joins its second stage's strip, so that the
+# two stand together in one chain wherever the strip boundary falls.
+for {set chain 0} {$chain < 8} {incr chain} {
+    foreach flop [lindex $chains $chain 1] {
+        if {![string match {*second_stage*} [$flop getName]]} continue
+        set first_name [string map {second_stage first_stage} [$flop getName]]
+        for {set other 0} {$other < 8} {incr other} {
+            if {$other == $chain} continue
+            set given [lindex $chains $other 1]
+            set index [lsearch -exact [lmap item $given {$item getName}] $first_name]
+            if {$index < 0} continue
+            lset chains $other 1 [lreplace $given $index $index]
+            lset chains $chain 1 [concat [lindex $chains $chain 1] [list [lindex $given $index]]]
+            puts "scan_stitch: chain $chain takes $first_name from chain $other, beside its second stage"
+        }
+    }
+}
 # A strip without a flop that has a reset takes the nearest one from the
 # strip beside it.
 for {set chain 0} {$chain < 8} {incr chain} {
