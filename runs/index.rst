@@ -44,6 +44,10 @@ r37  e53b13d, clean clone        placement (stop)   n/a     n/a     n/a         
 r38  a25153b, clean clone        place check fail   n/a     n/a     n/a             n/a          n/a         n/a
 r39  1840ff3, clean clone        place check fail   n/a     n/a     n/a             n/a          n/a         n/a
 r40  9623879 to b47f8d7, clean   ECO (stopped)      -0.26   -0.59   n/a             0 (GRT)      0 router    n/a
+r41  f10adce, clean clone        GRT (stopped)      -0.30   -0.59   n/a             n/a          n/a         n/a
+r42  737a097, clean clone        placement (stop)   n/a     n/a     n/a             n/a          n/a         n/a
+r43  8763243, clean clone        GRT (stopped)      -1.18   -3.64   n/a             n/a          n/a         n/a
+r44  fdc71da to 7192d43, clean   whole sign-off     +0.065  0.00    +0.081 (so)     0 (GRT)      0 deck      0.730 mm2
 ===  ==========================  =================  ======  ======  ==============  ===========  ==========  ==========
 
 WNS is setup at ss_100C_1v60 with the aged grade set: with ideal clocks and
@@ -73,7 +77,10 @@ At r35 WNS and TNS are of the global placement before repair, and at r36
 of the placed database, both at ss aged with placement parasitics, ideal
 clocks and the clear arcs off; r37 to r39 stopped in or just after the
 placement, and r40's are of its clock-tree database with propagated clocks
-(runs/r35_release.rst).
+(runs/r35_release.rst). r41's and r43's are of their clock-tree databases
+the same way, r42 was stopped in its placement when the RTL changed again,
+and r44's come from the whole sign-off run on its final database
+(runs/r41_release.rst).
 Run r21 is the release run of release 1.0, from a
 clean checkout of f923be2. Run r14's are the ECO's first
 readings on the routed database, before its repairs. Overflow is the
@@ -81,9 +88,10 @@ placer's routability estimate (tiles) at r02 and r03 and global routing's
 count after. Cell area is the flow's synthesized or placed standard-cell
 area.
 
-runs/signoff.csv holds the figures of run r30's whole sign-off run, written
+runs/signoff.csv holds the figures of run r44's whole sign-off run, written
 by ``signoff run --record`` in that run's ``make signoff`` (runs r11's,
-r12's, r15's, r16's, r17's, r21's and r28's are in the file's history).
+r12's, r15's, r16's, r17's, r21's, r28's and r30's are in the file's
+history).
 Run r31 recorded its own in its build folder; they are not kept, since its
 database breaks scan shift (runs/r30_release.rst).
 
