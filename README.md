@@ -181,10 +181,10 @@ while the flow takes the design through detailed placement. The placed design
 is held to the floorplan and scan targets, its reset clear paths are timed
 (scripts/check_reset_paths.tcl), each of these checks is shown failing on its
 bad case, and `signoff run --early` runs on the placed database. CI runs at
-most 12 threads. A rehearsal from a clean clone of fdc71da, with an empty
-HOME and only the system's directories on PATH, took 25 min 3 s beside
-run r44's placement; later commits change only clock-tree stage scripts,
-which CI does not run, and documents.
+most 12 threads. A rehearsal from a clean clone of 59e030b, with an empty
+HOME and only the system's directories on PATH, passed in 22 min 25 s on
+an otherwise idle machine (fdc71da: 25 min 3 s beside run r44's
+placement).
 
 CI places the design as the layout does (`make place`, the base variant at
 NUM_CORES 8), so the placed checks judge the placement that the back end
