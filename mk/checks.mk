@@ -9,7 +9,7 @@ CHECKS_SRAM_LIB ?= build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.
 CHECKS_OPENROAD = PQR_ROOT=$(CURDIR) PQR_THREADS=$(CHECKS_THREADS) PQR_SRAM_LIB=$(CHECKS_SRAM_LIB) \
 	openroad -exit -no_init
 
-.PHONY: reset-sim reset-sim-rtl reset-sim-netlist scan-sim hold-matrix aged-reports clock-report reset-paths checks-bad
+.PHONY: reset-sim reset-sim-rtl reset-sim-netlist scan-sim hold-matrix aged-reports clock-report clock-slew reset-paths checks-bad
 
 # Reset simulation
 RESET_NETLIST ?= $(BACKEND_RESULTS)/6_final.v
@@ -61,6 +61,15 @@ clock-report:
 	mkdir -p $(CHECKS)/clock
 	PQR_ODB=$(CLOCK_ODB) PQR_SPEF_SS=$(CLOCK_SPEF_SS) PQR_SPEF_FF=$(CLOCK_SPEF_FF) PQR_PARASITICS=$(CLOCK_PARASITICS) \
 		PQR_OUT=$(CHECKS)/clock $(CHECKS_OPENROAD) scripts/clock_report.tcl
+
+# Slew on clock paths against the SDC's clock-path limit, at ss, tt and ff
+# in func and shift mode, from the extracted SPEF
+CLOCK_SPEF_TT ?= $(BACKEND)/views/tt_025C_1v80.spef
+
+clock-slew:
+	mkdir -p $(CHECKS)/clock_slew
+	PQR_ODB=$(CLOCK_ODB) PQR_SPEF_SS=$(CLOCK_SPEF_SS) PQR_SPEF_TT=$(CLOCK_SPEF_TT) PQR_SPEF_FF=$(CLOCK_SPEF_FF) \
+		PQR_OUT=$(CHECKS)/clock_slew $(CHECKS_OPENROAD) scripts/clock_slew.tcl
 
 # Reset reach and clear-arc timing on the routed database, at ss aged and at
 # ff fresh and aged for hold and removal through the clear arcs
@@ -114,4 +123,7 @@ checks-bad:
 	! PQR_ODB=$(BAD)/bad_skew.odb PQR_PARASITICS=placement PQR_OUT=$(BAD)/skew $(CHECKS_OPENROAD) \
 		scripts/clock_report.tcl > $(BAD)/skew.log
 	grep -q "clock_report: FAIL: clk skew at ss is" $(BAD)/skew.log
+	! PQR_ODB=$(PLACED_ODB) PQR_PARASITICS=placement PQR_OUT=$(BAD)/clock_slew $(CHECKS_OPENROAD) \
+		scripts/clock_slew.tcl > $(BAD)/clock_slew.log
+	grep -q "clock_slew: FAIL: ss_100C_1v60 func: [1-9][0-9]* of [0-9]* clock pins over 0.4" $(BAD)/clock_slew.log
 	@echo "checks-bad: every check fails on its bad case"
