@@ -13,6 +13,9 @@ export PRE_CTS_TCL = $(PQR_ROOT)/flow/backend/pre_cts.tcl
 export POST_CTS_TCL = $(PQR_ROOT)/flow/backend/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PQR_CLOCK_SLEW = 0.23
+# The ECO's slew guard holds every other clock cell to this at ss on the
+# extracted parasitics, within the SDC's 0.40 ns on clock paths.
+export PQR_CLOCK_TREE_SLEW = 0.36
 # Clock pad stages, and a first guess at their delay at the slow corner
 # that is long enough to round every first chain down
 export PQR_CLOCK_PAD_CELL = sky130_fd_sc_hd__clkbuf_4
@@ -28,16 +31,25 @@ export PQR_CLOCK_LEAF_SPAN = 100
 # clkbuf_4) and a level 1 clkbuf_16, whose loads are gate clock pins
 export PQR_CLOCK_LEAF_LOAD = 0.040
 export PQR_CLOCK_BRANCH_LOAD = 0.110
-export PQR_CLOCK_TRUNK_STEP = 1200
+# A clock port's way to the top level's buffer, and a spine of the upper
+# levels, take a repeater for every this many um: a clkbuf_16 drives 800 um
+# of the clock wire within the sizes' slew below (two top-level spines of
+# 1,190 and 1,220 um read 0.40 and 0.41 ns at ss on placement estimates).
+export PQR_CLOCK_TRUNK_STEP = 800
+export PQR_CLOCK_SPINE_STEP = 800
 export PQR_CLOCK_FREE_CELL = sky130_fd_sc_hd__clkbuf_4
 export PQR_CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 export PQR_CLOCK_SRAM_CELL = sky130_fd_sc_hd__clkbuf_2
 export PQR_CLOCK_FANOUT = 12
 export PQR_CLOCK_BRANCH_SPAN = 300
 export PQR_CLOCK_BOX = 400
-# Tree buffers by estimated load in pF at the slow corner, on met3 wire
+# Tree buffers by estimated load in pF at the slow corner, on met3 wire. Each
+# size's load gives at most 0.30 ns of output slew at ss in the cell's
+# Liberty table, which leaves the wire's resistance and the estimate's error
+# within the SDC's 0.40 ns on clock paths; a node over the largest size's
+# load is split (flow/backend/clock_build.tcl).
 export PQR_CLOCK_WIRE_FF_UM = 0.215
-export PQR_CLOCK_SIZES = 0.05 sky130_fd_sc_hd__clkbuf_4 0.12 sky130_fd_sc_hd__clkbuf_8 0.25 sky130_fd_sc_hd__clkbuf_16
+export PQR_CLOCK_SIZES = 0.05 sky130_fd_sc_hd__clkbuf_4 0.10 sky130_fd_sc_hd__clkbuf_8 0.18 sky130_fd_sc_hd__clkbuf_16
 export PQR_CLOCK_PORT_CELL = sky130_fd_sc_hd__clkbuf_16
 # Balance by swaps to within this many ns of the latest register at ss
 export PQR_CLOCK_LIFT = 0.25

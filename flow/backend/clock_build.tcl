@@ -2,8 +2,10 @@
 # Every register hangs on exactly one leaf cell: a copy of its clock gate, or
 # a leaf buffer for the registers that no gate serves. Each SRAM clock pin
 # takes a leaf buffer beside the pin. Above the leaf cells the tree splits the
-# die into quarters level by level, with one buffer at the centre of each
-# quarter's children, so every sink has the same number of stages to its port.
+# die into quarters level by level, with a buffer at the centre of each
+# quarter's children, or several side by side where one would carry more than
+# the largest size's load, so every sink has the same number of stages to its
+# port.
 
 proc build_is_gate {inst} {
     regexp {^sky130_fd_sc_hd__s?dlclkp_\d+$} [[$inst getMaster] getName]
@@ -190,23 +192,46 @@ proc build_free_leaves {port size span limit master sram_master halo} {
 }
 
 # Buffer size by the load it will see: input pins and a Steiner estimate of
-# the wire at the tree's clock-wire capacitance
+# the wire at the tree's clock-wire capacitance, as build_load gives it
 proc build_master {children} {
-    set block [ord::get_db_block]
-    set units [$block getDbUnitsPerMicron]
-    set pins 0.0
-    foreach child $children {
-        set pins [expr {$pins + [build_pin_cap [lindex $child 2]]}]
-    }
-    set count [llength $children]
-    set factor [expr {$count <= 3 ? 1.0 : $count <= 4 ? 1.1 : $count <= 8 ? 1.3 : 1.6}]
-    set wire [expr {$factor * [build_span $children] / double($units)}]
-    set load [expr {$pins + $wire * $::env(PQR_CLOCK_WIRE_FF_UM) * 1e-3}]
+    set load [build_load $children]
     foreach {limit master} $::env(PQR_CLOCK_SIZES) {
         if {$load <= $limit} { return [list $master $load] }
     }
     incr ::build_heavy
     list $master $load
+}
+
+# The largest size's load, in pF
+proc build_largest_load {} {
+    lindex $::env(PQR_CLOCK_SIZES) end-1
+}
+
+# A point outside every macro's keep-out, on the way from a point back to
+# where: a repeater on a spine moves toward the parent in steps of a twentieth
+# of the way until no macro's box, widened by the halo, holds it.
+proc build_clear {point where} {
+    set block [ord::get_db_block]
+    set gap [expr {round($::build_halo * [$block getDbUnitsPerMicron])}]
+    lassign $point x y
+    lassign $where wx wy
+    for {set step 0} {$step <= 20} {incr step} {
+        set f [expr {1.0 - $step / 20.0}]
+        set px [expr {round($wx + $f * ($x - $wx))}]
+        set py [expr {round($wy + $f * ($y - $wy))}]
+        set inside 0
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            if {$px >= [$box xMin] - $gap && $px <= [$box xMax] + $gap
+                && $py >= [$box yMin] - $gap && $py <= [$box yMax] + $gap} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} { return [list $px $py] }
+    }
+    return $where
 }
 
 # Input capacitance at the slow corner, in pF
@@ -228,7 +253,8 @@ proc build_pin_cap {iterm} {
 # Quarters of the core down to level 2, split at the midpoints as in an
 # H-tree, so that each level's wires are about as long everywhere; an empty
 # quarter has no buffer. In each level 2 box the leaf cells are grouped by
-# place, and each group takes a level 1 buffer.
+# place, and each group takes a level 1 buffer. A level returns a list of
+# {x y input pin} items, one for each buffer it built.
 proc build_level {port items box level} {
     lassign $box x0 y0 x1 y1
     if {$level == 1} {
@@ -236,7 +262,7 @@ proc build_level {port items box level} {
     } elseif {$level == 2} {
         set children {}
         foreach group [build_clusters $items $::build_fanout $::build_span $::build_branch_load] {
-            lappend children [build_level $port $group {} 1]
+            lappend children {*}[build_level $port $group {} 1]
         }
     } else {
         set xm [expr {($x0 + $x1) / 2}]
@@ -253,7 +279,7 @@ proc build_level {port items box level} {
                 }
             }
             if {[llength $inside]} {
-                lappend children [build_level $port $inside $quarter [expr {$level - 1}]]
+                lappend children {*}[build_level $port $inside $quarter [expr {$level - 1}]]
             }
         }
     }
@@ -261,27 +287,62 @@ proc build_level {port items box level} {
 
     # Long branches of the upper levels each take a driver of their own
     # beside the parent, so that no net carries more than one branch's wire.
+    # A branch takes a repeater for every PQR_CLOCK_SPINE_STEP um that the
+    # level's quarters lie apart, spread along its way to the child. The
+    # count follows from the level's box, not from the branch, so every
+    # branch of a level, in every tree built on the same box, has as many.
     if {$level >= $::build_spine_level} {
+        set units [[ord::get_db_block] getDbUnitsPerMicron]
+        set apart [expr {(($x1 - $x0) + ($y1 - $y0)) / 4.0}]
+        set count [expr {max(0, int(ceil($apart / ($::env(PQR_CLOCK_SPINE_STEP) * double($units)))) - 1)}]
         set spines {}
         foreach child $children {
-            lassign [build_master [list [list {*}$where {}] $child]] master load
+            lassign $child cx cy
+            set input $child
+            for {set index $count} {$index >= 1} {incr index -1} {
+                set fraction [expr {double($index) / ($count + 1)}]
+                set point [build_clear [list [expr {round([lindex $where 0] + $fraction * ($cx - [lindex $where 0]))}] \
+                    [expr {round([lindex $where 1] + $fraction * ($cy - [lindex $where 1]))}]] $where]
+                lassign [build_master [list [list {*}$point {}] $input]] master load
+                lassign [build_buffer "clock_tree_${port}_[incr ::build_tree_count]" $master $point] repeater output
+                set iterm [lindex $input 2]
+                $iterm disconnect
+                $iterm connect $output
+                set input [list {*}$point [$repeater findITerm A]]
+                incr ::build_repeaters
+            }
+            lassign [build_master [list [list {*}$where {}] $input]] master load
             lassign [build_buffer "clock_tree_${port}_[incr ::build_tree_count]" $master $where] spine output
-            set iterm [lindex $child 2]
+            set iterm [lindex $input 2]
             $iterm disconnect
             $iterm connect $output
             lappend spines [list {*}$where [$spine findITerm A]]
         }
-        set children $spines
+        set groups [list $spines]
+    } elseif {$level >= 2 && ([llength $children] > $::build_fanout
+                              || [build_load [linsert $children 0 [list {*}$where {}]]] > [build_largest_load])} {
+        # A node over the fan-out or the largest size's load becomes buffers
+        # side by side at the same level, one for each group of its
+        # children, so the depth stays the same.
+        set groups [build_clusters $children $::build_fanout [expr {1 << 40}] [build_largest_load]]
+        incr ::build_splits [expr {[llength $groups] - 1}]
+    } else {
+        set groups [list $children]
     }
 
-    lassign [build_master [linsert $children 0 [list {*}$where {}]]] master load
-    lassign [build_buffer "clock_tree_${port}_[incr ::build_tree_count]" $master $where] buffer output
-    foreach child $children {
-        set iterm [lindex $child 2]
-        $iterm disconnect
-        $iterm connect $output
+    set built {}
+    foreach group $groups {
+        set at [build_mean $group]
+        lassign [build_master [linsert $group 0 [list {*}$at {}]]] master load
+        lassign [build_buffer "clock_tree_${port}_[incr ::build_tree_count]" $master $at] buffer output
+        foreach child $group {
+            set iterm [lindex $child 2]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        lappend built [list {*}$at [$buffer findITerm A]]
     }
-    list {*}$where [$buffer findITerm A]
+    return $built
 }
 
 # Levels needed so that no level 2 box is wider or taller than side
@@ -302,13 +363,19 @@ proc build_depth {box side} {
 proc build_tree {port leaves box depth} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
-    set top [build_level $port $leaves $box $depth]
+    set top [lindex [build_level $port $leaves $box $depth] 0]
     set bterm [$block findBTerm $port]
     set pin [$bterm getBBox]
     set from [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
     set to [lrange $top 0 1]
     set distance [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
     set count [expr {max(0, int(ceil($distance / ($::env(PQR_CLOCK_TRUNK_STEP) * double($units)))) - 1)}]
+    # A tree built after another takes as many repeaters as it, or more, so
+    # that trees whose pins lie apart keep equal stage counts.
+    if {[info exists ::build_trunk_repeaters]} {
+        set count [expr {max($count, $::build_trunk_repeaters)}]
+    }
+    set ::build_trunk_repeaters $count
     set input [lindex $top 2]
     for {set index $count} {$index >= 1} {incr index -1} {
         set fraction [expr {double($index) / ($count + 1)}]

@@ -462,12 +462,20 @@ proc balance_tree {ports} {
 # is over that limit on the extracted
 # parasitics steps to the next faster cell of drive 2 or more (a clkbuf_4
 # steps to a clkbuf_8), until none is over; the pad stages that follow in
-# eco_balance take up the arrival that a step gives back. With check set,
-# nothing is swapped and the count of cells over the limit is returned.
+# eco_balance take up the arrival that a step gives back. Every other cell
+# of the clock trees (the upper levels, SRAM leaf cells, swapped and pad
+# cells) is held the same way to PQR_CLOCK_TREE_SLEW at ss, which keeps the
+# extracted slew within the SDC's 0.40 ns on clock paths; there a clkbuf_2
+# steps to a clkbuf_4 and a clkbuf_8 to a clkbuf_16, and a clkbuf_16 over
+# it has no faster cell and is counted. With check set, nothing is swapped
+# and the count of cells over their limit is returned.
 proc clock_slew_guard {limit {check 0}} {
+    set tree_limit $::env(PQR_CLOCK_TREE_SLEW)
     set delays {}
     foreach {cell delay} $::env(PQR_CLOCK_SWAP_CELLS) { dict set delays $cell $delay }
     set faster [dict create sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8]
+    set tree_faster [dict create sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 \
+        sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_16 {}]
     dict for {cell delay} $delays {
         set best ""
         dict for {other other_delay} $delays {
@@ -481,12 +489,12 @@ proc clock_slew_guard {limit {check 0}} {
         set count 0
         foreach inst [$::block getInsts] {
             set master [[$inst getMaster] getName]
-            if {![dict exists $faster $master]} continue
+            if {![dict exists $faster $master] && ![dict exists $tree_faster $master]} continue
             set output [$inst findITerm X]
             if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
             if {[[$output getNet] getSigType] ne "CLOCK"} continue
-            # Only a cell that drives a register's clock pin is judged here;
-            # clock gates' and repeaters' inputs keep the tree's limits.
+            # A cell that drives a register's clock pin is held to limit,
+            # every other clock cell to the tree's limit.
             set register 0
             foreach load [[$output getNet] getITerms] {
                 if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"
@@ -495,17 +503,29 @@ proc clock_slew_guard {limit {check 0}} {
                     break
                 }
             }
-            if {!$register} continue
+            if {$register} {
+                if {![dict exists $faster $master]} continue
+                set cell_limit $limit
+                set step [dict get $faster $master]
+            } else {
+                set cell_limit $tree_limit
+                set step [expr {[dict exists $faster $master] ? [dict get $faster $master] : [dict get $tree_faster $master]}]
+            }
             # The database's name keeps its escapes for the pin search;
             # replace_cell takes the plain name, as in balance_swap.
             set slew [get_property [get_pins [$inst getName]/X] slew_max]
-            if {$slew <= $limit} continue
+            if {$slew <= $cell_limit} continue
+            set name [string map {\\ {}} [$inst getName]]
+            if {$step eq ""} {
+                # No faster cell: left for the clock slew check to report
+                puts [format "eco: clock slew guard: %s %.3f ns at ss over %.2f ns, %s has no faster cell" \
+                    $name $slew $cell_limit $master]
+                continue
+            }
             incr count
             if {$check} continue
-            set name [string map {\\ {}} [$inst getName]]
-            replace_cell $name [dict get $faster $master]
-            puts [format "eco: clock slew guard: %s %.3f ns at ss, %s to %s" $name $slew $master \
-                [dict get $faster $master]]
+            replace_cell $name $step
+            puts [format "eco: clock slew guard: %s %.3f ns at ss, %s to %s" $name $slew $master $step]
         }
         incr total $count
         if {$check || !$count} break

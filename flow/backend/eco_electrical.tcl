@@ -160,8 +160,9 @@ set spread_limit 0.50
 lassign [balance_latest {clk lite_clk}] earliest latest
 set spread [expr {$latest - $earliest}]
 set clock_slews [clock_slew_guard $::env(PQR_CLOCK_SLEW) 1]
-puts [format "eco: round %d finds %d slew or capacitance pins, setup %.3f ns, hold %.3f ns, %d antenna nets, %d read-data detours, %d clock cells over %.2f ns, clock spread %.3f ns" \
-    $round $misses $setup $hold $antennas [llength $detours] $clock_slews $::env(PQR_CLOCK_SLEW) $spread]
+puts [format "eco: round %d finds %d slew or capacitance pins, setup %.3f ns, hold %.3f ns, %d antenna nets, %d read-data detours, %d clock cells over %.2f ns (register drivers) or %.2f ns (the rest), clock spread %.3f ns" \
+    $round $misses $setup $hold $antennas [llength $detours] $clock_slews $::env(PQR_CLOCK_SLEW) \
+    $::env(PQR_CLOCK_TREE_SLEW) $spread]
 if {$misses == 0 && $setup >= 0 && $hold >= 0 && $antennas == 0 && ![llength $detours] && !$clock_slews
     && $spread <= $spread_limit} {
     puts "eco: round $round has nothing to repair"

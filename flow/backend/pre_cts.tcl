@@ -196,9 +196,14 @@ set ::build_span [expr {round($::env(PQR_CLOCK_BRANCH_SPAN) * $units)}]
 set ::build_branch_load $::env(PQR_CLOCK_BRANCH_LOAD)
 set ::build_spine_level [expr {$depth - 1}]
 set ::build_heavy 0
+set ::build_splits 0
+set ::build_repeaters 0
+set ::build_halo $macro_halo
+unset -nocomplain ::build_trunk_repeaters
 build_tree clk $clk_leaves $core_box $depth
 build_tree lite_clk $lite_leaves $core_box $depth
-puts "clock_build: $::build_cells clock buffers, $::build_heavy of them over the largest size's load"
+puts "clock_build: $::build_cells clock buffers, $::build_heavy of them over the largest size's load,\
+    $::build_splits nodes split, $::build_repeaters spine repeaters"
 global_connect
 
 # Legalize, then repair the nets that grew, and split long nets
