@@ -31,7 +31,8 @@ rule was changed and taken through run r30 with R26's tree. R28 showed that
 R27's rule still held only across one frame start, so each stripe now keeps
 its place in the coder's word stream over up to three ended frames. R29 and
 R30 were faults of that place logic, with a word that fits no lagged frame
-and with a word that fits no line at all.
+and with a word that fits no line at all. R31 is a clock-path slew miss of
+the layout that sign-off's electrical item does not report.
 
 .. list-table::
    :header-rows: 1
@@ -436,3 +437,20 @@ and with a word that fits no line at all.
        on the RTL before the fix and pass after it; lagged_duplicate
        (same run) repeats a word of the ended frame at the new frame's
        start and kills a mutant of the place it leaves.
+   * - R31
+     - Layout of run r44 (rebuilt as run r45) at ss 100C 1.60 V, func and
+       shift mode, with the SDC's set_max_transition -clock_path 0.40. A
+       level 2 clkbuf_16 of the clk tree drives 17 level 1 buffers over
+       476 um; their inputs read 0.4502 ns, 19 clock pins in all over the
+       limit. Sign-off's electrical item passes.
+     - high
+     - The tree builder sizes every net for at most 0.30 ns of Liberty
+       slew at ss, splits a level 2 or 3 node over 12 children or
+       180 fF into buffers at the same level, and puts a repeater on each
+       top-level branch and pin trunk; the ECO's slew guard holds every
+       clock cell to 0.36 ns at ss on the extracted wires (the plan,
+       Clock tree).
+     - Own check scripts/clock_slew.tcl (every clock pin at ss, tt and ff
+       in both modes): fails on run r45's final database (19 pins, run
+       r45) and on the placed database (checks-bad); run r46 takes the
+       mended tree through the layout.

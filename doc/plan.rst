@@ -672,8 +672,20 @@ Levels above the leaf cells
     buffers. At the two upper levels each branch gets its own driver beside
     the parent, so that no net carries more than one long branch. The root
     buffer stands at the clock pin. Every buffer is sized from an estimate
-    of its load (pins, and the half perimeter at met3's 0.215 fF/um): a
-    clkbuf_4 up to 50 fF, a clkbuf_8 up to 120 fF and a clkbuf_16 above.
+    of its load (pins, and the half perimeter at met3's 0.215 fF/um, times
+    a Steiner factor that grows with the pin count): a clkbuf_4 up to
+    50 fF, a clkbuf_8 up to 100 fF and a clkbuf_16 up to 180 fF, which
+    each give at most 0.30 ns of output slew at ss in the cell's table, so
+    that wire resistance and the estimate's error stay within the SDC's
+    0.40 ns on clock paths. A node at level 2 or 3 whose children would
+    load one buffer past 180 fF, or number more than 12, becomes several
+    buffers side by side, each driving a group of the children, at the
+    same level. Branches of the upper levels take a repeater for every
+    800 um that the level's quarters lie apart: on this core each of the
+    top level's branches (about 1.2 mm) has one, and the way from each
+    clock pin to the top level's buffer has one. The count follows from
+    the level's box, and the lite_clk trunk takes as many repeaters as
+    clk's, so every sink keeps the same number of stages.
 
 Balance
     Branches in sparse parts of the core and lite_clk's lightly loaded tree
@@ -689,7 +701,9 @@ Balance
     pad stages only where a branch is still more than 0.30 ns early.
     Before the pad stages, every cell of the swap list (clkbuf_4 and the
     clkdlybuf4s cells) that drives register clock pins and is over 0.23 ns
-    at ss on the extracted wires steps to the next faster cell, so that a
+    at ss on the extracted wires steps to the next faster cell, and every
+    other clock cell over 0.36 ns steps likewise (a clkbuf_8 to a
+    clkbuf_16; a clkbuf_16 has no faster cell and is reported), so that a
     swap judged on placement estimates cannot carry a leaf over sign-off's
     150 ps at tt: on run r18's routed database every register clock pin
     over 120 ps at tt had at least 1.588 times its tt slew at ss, which
@@ -697,8 +711,9 @@ Balance
     six registers at 155.6 ps.
 
 The insertion delay follows from the stages. From the pin to a register
-there are eight: the root, five levels (two of them with branch drivers),
-the level 1 buffer and the leaf cell. At ss aged a clock buffer with a
+there are ten: the root and its repeater, five levels (two of them with
+branch drivers, the top level's with a repeater), the level 1 buffer and
+the leaf cell. At ss aged a clock buffer with a
 light load takes about 0.4 ns and one that drives a long branch about
 0.6 ns, so the target is about 4.5 ns. Three nanoseconds would take fewer
 levels than a core of this size allows while every tree net stays under

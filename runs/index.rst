@@ -48,6 +48,8 @@ r41  f10adce, clean clone        GRT (stopped)      -0.30   -0.59   n/a         
 r42  737a097, clean clone        placement (stop)   n/a     n/a     n/a             n/a          n/a         n/a
 r43  8763243, clean clone        GRT (stopped)      -1.18   -3.64   n/a             n/a          n/a         n/a
 r44  fdc71da to 7192d43, clean   whole sign-off     +0.065  0.00    +0.081 (so)     0 (GRT)      0 deck      0.730 mm2
+r45  47d431f, clean clone        final db, slew     n/a     n/a     n/a             n/a          n/a         n/a
+r46  e17d885, clean clone        global route       n/a     n/a     n/a             n/a          n/a         n/a
 ===  ==========================  =================  ======  ======  ==============  ===========  ==========  ==========
 
 WNS is setup at ss_100C_1v60 with the aged grade set: with ideal clocks and
@@ -80,7 +82,9 @@ placement, and r40's are of its clock-tree database with propagated clocks
 (runs/r35_release.rst). r41's and r43's are of their clock-tree databases
 the same way, r42 was stopped in its placement when the RTL changed again,
 and r44's come from the whole sign-off run on its final database
-(runs/r41_release.rst).
+(runs/r41_release.rst). Run r45 rebuilt run r44's layout to read its
+clock-path slew, and run r46 is the layout of the mended clock tree
+(runs/r45_clock_slew.rst).
 Run r21 is the release run of release 1.0, from a
 clean checkout of f923be2. Run r14's are the ECO's first
 readings on the routed database, before its repairs. Overflow is the

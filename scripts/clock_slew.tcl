@@ -5,7 +5,7 @@
 # Every pin of the clock network (the trees of clk, lite_clk and bypass_clk
 # from the ports to the register, gate and SRAM clock pins) is held to the
 # limit that the SDC sets with set_max_transition -clock_path (0.40 ns, the
-# plan's Clocking), at each corner in each mode, one session each. The
+# plan's Grade set), at each corner in each mode, one session each. The
 # limit is read from the loaded SDC, so a change there is judged, not
 # assumed. Data pins are not judged here.
 

@@ -1,0 +1,85 @@
+Clock-path slew at ss: runs r45 and r46
+=======================================
+
+The SDC holds every clock path to a transition of 0.40 ns
+(``set_max_transition -clock_path 0.40``, the plan's Grade set), on top of
+0.75 ns on data paths. On the layout of 47d431f (run r44's), 18 clock pins
+are over that limit at ss 100C 1.60 V in both modes, while sign-off's
+electrical item passes. Run r45 rebuilds that layout and shows the miss
+with the project's own check; run r46 takes the mended clock tree through
+the layout. Times are in ns.
+
+Changes
+-------
+
+- 742fb8b (check): ``scripts/clock_slew.tcl`` (``make clock-slew``, one of
+  the own checks) holds every pin of the clock network, from the clock
+  ports' first cells to the register, clock-gate and SRAM clock pins, to
+  the SDC's clock-path limit at ss, tt and ff in func and shift mode, one
+  session each, on the views' extracted SPEF. The limit is read as the
+  SDC sets it. checks-bad shows it failing on the placed database, whose
+  clock nets have no tree (7,216 of 7,216 clock pins over at ss).
+- e17d885 (flow): the tree builder's sizes give at most 0.30 ns of
+  Liberty slew at ss (clkbuf_4 to 50 fF, clkbuf_8 to 100 fF, clkbuf_16 to
+  180 fF, where a clkbuf_16 took 250 fF, 0.39 ns in its table, before);
+  the size estimate takes the clustering's Steiner factor; a node at
+  level 2 or 3 over 12 children or the largest size's load becomes
+  several buffers at the same level; the top level's branches (about
+  1.2 mm) and the way from each clock pin take a repeater; the ECO's
+  clock slew guard holds every other clock cell to 0.36 ns at ss on the
+  extracted parasitics.
+
+Cause
+-----
+
+Read on run r45's clock-tree database (placement parasitics, ss): one
+level 2 buffer, clock_tree_clk_124 (clkbuf_16 in the dense centre of the
+core), drove 17 level 1 buffers over a half perimeter of 476 um; its
+output read 0.442 and its loads 0.4425. Level 2 nodes with 15 to 17
+children read 0.34 to 0.38, the top level's four branches (1,100 to
+1,217 um, one clkbuf_16 each) 0.37 to 0.41, and the clk root net
+(1,054 um) 0.36. The sizes allowed a clkbuf_16 up to 250 fF, which its ss
+table alone puts at 0.39 ns, and the estimate that picked the size took a
+Steiner factor of 1.6 for any fan-out over 8, while 17 pins spread over
+the box take about twice the half perimeter.
+
+Runs
+----
+
+Run r45 is ``make signoff`` from a clean clone of 47d431f, whose RTL,
+flow and placement inputs are those of run r44. Global route 86 min,
+detailed route 32 min, ECO round 2 nothing to repair. The sign-off run
+was stopped once it had written its parasitics; the views' SPEF was
+written by ``make views``. The clock slew check on its final database:
+
+===============  =====  ======  ======  ====  ===========================
+Parasitics       Mode   Corner  Pins    Over  Worst
+===============  =====  ======  ======  ====  ===========================
+views (extract)  func   ss      11,842  19    0.4500 clock_tree_clk_112/A
+views (extract)  shift  ss      11,842  19    0.4500 clock_tree_clk_112/A
+views (extract)  both   tt, ff  11,842  0     0.2830 (tt), 0.2048 (ff)
+sign-off's       func   ss      11,842  19    0.4502 clock_tree_clk_112/A
+sign-off's       shift  ss      11,842  19    0.4502 clock_tree_clk_112/A
+sign-off's       both   tt, ff  11,842  0     0.2834 (tt), 0.2051 (ff)
+===============  =====  ======  ======  ====  ===========================
+
+The 19 are clock_tree_clk_107/A to clock_tree_clk_123/A (the 17 level 1
+buffers), clock_tree_clk_124/X, and the antenna diode ANTENNA_1304 on the
+same net; without the diode these are the 18 pins reported on run r44's
+layout, at the same 0.4502.
+
+A trial of e17d885's tree on run r45's placement (same content as run
+r46's clock-tree stage) built 590 clock buffers (562 before), split 14
+nodes and placed 6 spine repeaters (4 on clk's top level, 2 on
+lite_clk's) and one repeater on each trunk from the pins (clk 1,081 um,
+lite_clk 235 um). On its clock-tree database every pin of the clk and
+lite_clk trees is within 0.334 at ss on placement estimates (the level 4
+branch clock_tree_clk_325, 968 um); the bypass_clk port's net to the tree
+builder's root reads 2.548 there, as on run r45's clock-tree database,
+and is buffered by the later stages (run r45's final database: 0.45 worst
+over all clock pins). Late arrivals before the balance 3.115 to 5.432
+(r45: 2.667 to 5.275); after it, 4.932 to 5.432 with 301 pad stages (r45:
+4.793 to 5.291 with 219). Setup after the stage's repair, with the clear
+arcs on: -0.04 (r45: -0.32).
+
+Run r46 is ``make signoff`` from a clean clone of e17d885.

@@ -25,8 +25,12 @@ SIGNOFF OPEN with 27 items passing and one open, the rtl item, which is
 listed as a fault of the command (Status). The project's own checks pass
 11 of 12; the clock trunk report fails on the final database, as its
 pending row says. Every timing, electrical, DRC, LVS, power and IR item
-passes, with setup at ss aged +0.065 ns. The present head's RTL, flow and
-bench are those of run r44 (7192d43); later commits hold documents only.
+of sign-off passes, with setup at ss aged +0.065 ns, but 19 clock pins of
+that layout are over the SDC's 0.40 ns clock-path limit at ss, which
+sign-off's electrical item does not report and the project's clock slew
+check does (run r45, runs/r45_clock_slew.rst; Known issues). The present
+head's RTL and bench are those of run r44; its clock tree is built to
+mend that miss (e17d885), and run r46 takes it through the layout.
 
 **Release 1.0 is built from commit f923be2 and signed off** (run r21,
 runs/r21_release.rst: SIGNOFF PASS, 28 checks), with the rate-controller
@@ -52,7 +56,7 @@ give release 1.0's figures where run r44 has none of its own.
 | AXI4-Lite clock, bypass clock | 40 MHz synchronous to clk; 62.5 MHz asynchronous | lite_clk timed as synchronous, bypass_clk joins neither (crossings check passes) | run r44, sign-off |
 | Modes, scan and clock gating | func and shift at 20 MHz; full scan; clock gating | both modes timed, shift mode with scan_en as a clk input (25 ns of the 50 ns period); 10 chains of 7,052 flops flush in the scan simulation of the final netlist | run r44, sign-off and tests/scan |
 | Port budgets | samples 5.0, previous line 6.8, count 5.6, indices 5.0, reconstructed 6.8, AXI4-Lite 12.5, bypass 7.2 ns | constrained as specified in constraints/func.sdc (sdc and constrained checks pass); port skew 0.229 ns | run r44, sign-off |
-| Maximum transition | 0.75 ns data, 0.40 ns clock | passes: no pin over slew or capacitance at ss, tt or ff (electrical 19 of 19), test_mode's slew at u_rst_core's gates 0.122 ns on the clock-tree database | run r44, sign-off (electrical) |
+| Maximum transition | 0.75 ns data, 0.40 ns clock | data: no pin over slew or capacitance at ss, tt or ff (electrical 19 of 19), test_mode's slew at u_rst_core's gates 0.122 ns on the clock-tree database; clock: **missed** on run r44's layout, 19 clock pins over 0.40 ns at ss in both modes (worst clock_tree_clk_112/A 0.4502 ns), which sign-off's electrical item passes (Known issues) | runs r44 and r45, sign-off (electrical) and scripts/clock_slew.tcl |
 | Clock trunks on met3/met4 at twice minimum width | every clock net above the leaf buffers; a report that fails on any deviation | fails: 2,754 deviations on 642 trunk nets of the final database, met1 and met2 pieces beside the pins; 0 on the routed database; the report fails on its bad case, as it must | run r44, scripts/clock_trunks.py and scripts/trunk_guides.py |
 | Outline | 3:2 at 45% starting utilization, fixed at RTL freeze | 2,916.4 x 1,958.4 um = 5,711,478 um2; die_area goal passes | run r44, sign-off |
 | Pin edges | samples, previous line, AXI4-Lite north; coder, count, reconstructed south; bypass in west, out east | the final database's pin table (doc/pin_table_final.txt) equals flow/pin_table.txt | run r21, flow/pin_order.py |
@@ -169,6 +173,25 @@ Open or listed, with reasons:
   mended by a delay step on that pin alone.
 - The level is flat, so there is no flat-timing script across levels.
 
+## Known issues
+
+Misses of the kit's rules or the project's limits that sign-off does not
+show, by the names of sign-off's items:
+
+- pqr:electrical:slew/func/ss_100C_1v60 and
+  pqr:electrical:slew/shift/ss_100C_1v60, on the layout of run r44
+  (rebuilt as run r45 from 47d431f): 19 clock pins over the SDC's 0.40 ns
+  clock-path limit (`set_max_transition -clock_path`), worst
+  clock_tree_clk_112/A and clock_tree_clk_109/A at 0.4502 ns with
+  sign-off's parasitics (0.4500 with the views'). They are the 17 level 1
+  buffers on one level 2 net of the clk tree, its driver's output and one
+  antenna diode; a clkbuf_16 drove 17 buffers across 476 um. tt and ff
+  have none over (0.2834 and 0.2051 ns). Sign-off's electrical item passes
+  both items. The own check scripts/clock_slew.tcl (`make clock-slew`)
+  reports them. e17d885 builds the tree to at most 0.30 ns of Liberty
+  slew per net at ss, splitting such nodes and adding spine repeaters;
+  run r46 is the layout of that tree.
+
 ## Building and testing
 
 The test command, which CI runs (`.ci/run`), is
@@ -181,10 +204,10 @@ while the flow takes the design through detailed placement. The placed design
 is held to the floorplan and scan targets, its reset clear paths are timed
 (scripts/check_reset_paths.tcl), each of these checks is shown failing on its
 bad case, and `signoff run --early` runs on the placed database. CI runs at
-most 12 threads. A rehearsal from a clean clone of 59e030b, with an empty
-HOME and only the system's directories on PATH, passed in 22 min 25 s on
-an otherwise idle machine (fdc71da: 25 min 3 s beside run r44's
-placement).
+most 12 threads. A rehearsal from a clean clone of e17d885, with an empty
+HOME and only the system's directories on PATH, passed in 47 min 16 s
+beside run r46's global route and two clock slew checks (59e030b: 22 min
+25 s on an otherwise idle machine).
 
 CI places the design as the layout does (`make place`, the base variant at
 NUM_CORES 8), so the placed checks judge the placement that the back end
@@ -196,9 +219,9 @@ routing and the ECO with its repair rounds in build/backend), `make backend` (th
 layout and the hand-off views) and `make signoff`, which rebuilds every
 result from a clean checkout and runs the whole sign-off run beside the
 views and the project's own checks (reset and scan simulation, hold
-matrix, aged reports, clock report, reset paths, trunk guides, the clock
-trunk report on the routed and the final database, each with its bad
-case). A stage runs again only when the content of its inputs changes.
+matrix, aged reports, clock report, clock-path slew, reset paths, trunk
+guides, the clock trunk report on the routed and the final database, each
+with its bad case). A stage runs again only when the content of its inputs changes.
 The detailed route runs in two sessions: the clock trunk nets alone on
 met3 and met4, then every other net with the trunk wires held (FIXED,
 and shadowed at their true width by a special net), after which the
