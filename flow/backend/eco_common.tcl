@@ -365,7 +365,9 @@ proc stubborn_hold {margin} {
         foreach cell [lrange $steps 1 end] {
             set slack [[lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
             if {[sta::time_sta_ui $slack] >= $target} break
-            replace_cell $made [get_lib_cells $cell]
+            # By name: with the slow and fast libraries loaded, get_lib_cells
+            # gives two cells, which replace_cell refuses (STA-0116).
+            replace_cell [get_full_name $made] $cell
         }
         set slack [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -to $pin] 0] slack]]
         puts [format "eco: %s takes %s, %.3f ns" $name [[[sta::sta_to_db_inst $made] getMaster] getName] $slack]
