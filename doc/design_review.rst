@@ -452,5 +452,7 @@ the layout that sign-off's electrical item does not report.
        Clock tree).
      - Own check scripts/clock_slew.tcl (every clock pin at ss, tt and ff
        in both modes): fails on run r45's final database (19 pins, run
-       r45) and on the placed database (checks-bad); run r46 takes the
-       mended tree through the layout.
+       r45) and on the placed database (checks-bad, run by hand on run
+       r45's placement: 7,216 of 7,216 pins). On run r46's ECO round 2
+       database, 0 of 11,996 pins over at ss and ff (0.3455 ns worst);
+       run r46's final database not yet judged.

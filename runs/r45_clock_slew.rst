@@ -17,8 +17,10 @@ Changes
   ports' first cells to the register, clock-gate and SRAM clock pins, to
   the SDC's clock-path limit at ss, tt and ff in func and shift mode, one
   session each, on the views' extracted SPEF. The limit is read as the
-  SDC sets it. checks-bad shows it failing on the placed database, whose
-  clock nets have no tree (7,216 of 7,216 clock pins over at ss).
+  SDC sets it. checks-bad runs it on the placed database, whose clock
+  nets have no tree, where it must fail; run by hand on run r45's placed
+  database it fails with 7,216 of 7,216 clock pins over at ss (the
+  checks-bad target itself has not run yet).
 - e17d885 (flow): the tree builder's sizes give at most 0.30 ns of
   Liberty slew at ss (clkbuf_4 to 50 fF, clkbuf_8 to 100 fF, clkbuf_16 to
   180 fF, where a clkbuf_16 took 250 fF, 0.39 ns in its table, before);
@@ -82,4 +84,39 @@ over all clock pins). Late arrivals before the balance 3.115 to 5.432
 4.793 to 5.291 with 219). Setup after the stage's repair, with the clear
 arcs on: -0.04 (r45: -0.32).
 
-Run r46 is ``make signoff`` from a clean clone of e17d885.
+Run r46 is ``make signoff`` from a clean clone of e17d885. Clock-tree
+stage as in the trial (the same figures). Global route 0 overflow (setup
+-0.17 and hold -0.03 in the flow's view with the clear arcs on; run r45:
+-0.33 and -0.06), detailed route 0 violations, the trunk wires back shape
+for shape (663 trunk nets). The ECO's first session stopped in its
+stubborn-hold step (STA-0116: with the slow and fast libraries loaded,
+get_lib_cells gives two cells for one name, and replace_cell refuses
+them; the hold repair had left u_rate_control/count_missing[1]/RESET_B at
+-0.047). e0a0b41 passes the cell's name; ``make signoff`` in the same
+build folder kept every stage before the ECO by its stamps and ran the
+ECO again: three clear pins took delay steps (count_missing[1] a
+dlygate4sd1_1, +0.059; two s_lite_r* pins a buf_2), the slew guard
+stepped no cell. Its round 2 found no pin over a slew or capacitance
+limit (its report holds the SDC's limits, the 0.40 ns on clock paths
+among them), setup +0.139 and hold +0.052 in its view, no antenna, and
+two leaf cells (clkdlybuf4s15_2 before registers) at 0.234 and 0.230
+over the 0.23 register-driver guard, which stepped them to clkbuf_4 and
+started round 3.
+
+The clock slew check's sessions run by hand on the ECO's round 2
+database and its extraction (ss and ff only; that extraction has no tt
+SPEF):
+
+=====  ======  ======  ====  ======================================
+Mode   Corner  Pins    Over  Worst
+=====  ======  ======  ====  ======================================
+func   ss      11,996  0     0.3455 clkbuf_leaf_5_bypass_clk/A
+shift  ss      11,996  0     0.3455 clkbuf_leaf_5_bypass_clk/A
+func   ff      11,996  0     0.1588 clkbuf_leaf_5_bypass_clk/A
+shift  ff      11,996  0     0.1588 clkbuf_leaf_5_bypass_clk/A
+=====  ======  ======  ====  ======================================
+
+Round 3, the final database, its views and SPEF, the whole sign-off run
+and the own checks of run r46 (the clock slew check among them, on the
+final database at ss, tt and ff) had not finished when this record was
+written, so no figure of run r46's final database is given here.

@@ -30,7 +30,11 @@ that layout are over the SDC's 0.40 ns clock-path limit at ss, which
 sign-off's electrical item does not report and the project's clock slew
 check does (run r45, runs/r45_clock_slew.rst; Known issues). The present
 head's RTL and bench are those of run r44; its clock tree is built to
-mend that miss (e17d885), and run r46 takes it through the layout.
+mend that miss (e17d885), and run r46 takes it through the layout: on
+its ECO's round 2 database no clock pin is over 0.40 ns at ss or ff
+(worst 0.3455 ns), but its final database had not been judged when
+these figures were written, so the figures in the table below remain
+run r44's.
 
 **Release 1.0 is built from commit f923be2 and signed off** (run r21,
 runs/r21_release.rst: SIGNOFF PASS, 28 checks), with the rate-controller
@@ -189,8 +193,13 @@ show, by the names of sign-off's items:
   have none over (0.2834 and 0.2051 ns). Sign-off's electrical item passes
   both items. The own check scripts/clock_slew.tcl (`make clock-slew`)
   reports them. e17d885 builds the tree to at most 0.30 ns of Liberty
-  slew per net at ss, splitting such nodes and adding spine repeaters;
-  run r46 is the layout of that tree.
+  slew per net at ss, splitting such nodes and adding spine repeaters.
+  Run r46, the layout of that tree, reads 0 of 11,996 clock pins over
+  the limit at ss and ff on its ECO's round 2 database (worst 0.3455 ns,
+  clkbuf_leaf_5_bypass_clk/A; the ECO's own report also finds no pin over
+  an SDC limit); the final database of run r46 was not judged by the
+  clock slew check, the whole sign-off run or the other own checks
+  within this record, so both items stay listed here until it is.
 
 ## Building and testing
 
