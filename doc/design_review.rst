@@ -453,6 +453,6 @@ the layout that sign-off's electrical item does not report.
      - Own check scripts/clock_slew.tcl (every clock pin at ss, tt and ff
        in both modes): fails on run r45's final database (19 pins, run
        r45) and on the placed database (checks-bad, run by hand on run
-       r45's placement: 7,216 of 7,216 pins). On run r46's ECO round 2
-       database, 0 of 11,996 pins over at ss and ff (0.3455 ns worst);
-       run r46's final database not yet judged.
+       r45's placement: 7,216 of 7,216 pins). On run r46's final
+       database, 0 of 12,012 pins over at ss, tt and ff (0.3468 ns
+       worst, run r46); no whole sign-off run of run r46 yet.

@@ -49,7 +49,7 @@ r42  737a097, clean clone        placement (stop)   n/a     n/a     n/a         
 r43  8763243, clean clone        GRT (stopped)      -1.18   -3.64   n/a             n/a          n/a         n/a
 r44  fdc71da to 7192d43, clean   whole sign-off     +0.065  0.00    +0.081 (so)     0 (GRT)      0 deck      0.730 mm2
 r45  47d431f, clean clone        final db, slew     n/a     n/a     n/a             n/a          n/a         n/a
-r46  e17d885, e0a0b41 ECO        ECO round 3        +0.139  0.00    +0.052 (eco)    0 (GRT)      0 router    n/a
+r46  e17d885, e0a0b41 ECO        final db (ECO)     +0.065  0.00    +0.050 (eco)    0 (GRT)      0 router    n/a
 ===  ==========================  =================  ======  ======  ==============  ===========  ==========  ==========
 
 WNS is setup at ss_100C_1v60 with the aged grade set: with ideal clocks and
@@ -86,7 +86,7 @@ and r44's come from the whole sign-off run on its final database
 clock-path slew, and run r46 is the layout of the mended clock tree
 (runs/r45_clock_slew.rst).
 Run r21 is the release run of release 1.0, from a
-clean checkout of f923be2. Run r46's are its ECO's round 2 readings
+clean checkout of f923be2. Run r46's are its ECO's round 3 readings on the final database
 (runs/r45_clock_slew.rst). Run r14's are the ECO's first
 readings on the routed database, before its repairs. Overflow is the
 placer's routability estimate (tiles) at r02 and r03 and global routing's

@@ -116,7 +116,25 @@ func   ff      11,996  0     0.1588 clkbuf_leaf_5_bypass_clk/A
 shift  ff      11,996  0     0.1588 clkbuf_leaf_5_bypass_clk/A
 =====  ======  ======  ====  ======================================
 
-Round 3, the final database, its views and SPEF, the whole sign-off run
-and the own checks of run r46 (the clock slew check among them, on the
-final database at ss, tt and ff) had not finished when this record was
-written, so no figure of run r46's final database is given here.
+Round 3 stepped the two leaf cells and found nothing to repair: no pin
+over an SDC limit, setup +0.065 and hold +0.050 in the ECO's view, clock
+spread 0.439; the final database and GDS were written and ``make views``
+extracted its SPEF. The clock slew check's six sessions, run by hand in
+parallel on the final database with the views' SPEF:
+
+=====  ======  ======  ====  ======================================
+Mode   Corner  Pins    Over  Worst
+=====  ======  ======  ====  ======================================
+func   ss      12,012  0     0.3468 clkbuf_leaf_5_bypass_clk/A
+shift  ss      12,012  0     0.3468 clkbuf_leaf_5_bypass_clk/A
+func   tt      12,012  0     0.2196 clkbuf_leaf_5_bypass_clk/A
+shift  tt      12,012  0     0.2196 clkbuf_leaf_5_bypass_clk/A
+func   ff      12,012  0     0.1591 clkbuf_leaf_5_bypass_clk/A
+shift  ff      12,012  0     0.1591 clkbuf_leaf_5_bypass_clk/A
+=====  ======  ======  ====  ======================================
+
+The whole sign-off run, the views' checks and the own checks of run r46
+(the check's driver with its summary, and checks-bad among them) had not
+finished when this record was written, so run r46 has no sign-off verdict
+here, and its setup and hold figures are the ECO's own. The layout
+picture doc/images/pqr_r46_routed.png is drawn from run r46's GDS.

@@ -11,9 +11,10 @@ flat level, `pqr`, on sky130hd with seven sky130_sram_2kbyte_1rw1r_32x512_8
 SRAMs, and it is closed against an aged grade set (8% late derate on cells at
 the slow corner on top of 5% OCV).
 
-![Final layout, run r44](doc/images/pqr_r44_routed.png)
+![Final layout, run r46](doc/images/pqr_r46_routed.png)
 
-Final layout of run r44 (2.92 x 1.96 mm, drawn from its GDS): PREV,
+Final layout of run r46 (2.92 x 1.96 mm, drawn from its GDS; run r44's
+is doc/images/pqr_r44_routed.png): PREV,
 WEIGHT0 and WEIGHT1 west, LEFT, WEIGHT2 and WEIGHT3 east, RATE south, the
 logic in the central region and the bypass bus crossing the corridor
 between the SRAM columns. Release 1.0's layout (run r21) is
@@ -30,11 +31,11 @@ that layout are over the SDC's 0.40 ns clock-path limit at ss, which
 sign-off's electrical item does not report and the project's clock slew
 check does (run r45, runs/r45_clock_slew.rst; Known issues). The present
 head's RTL and bench are those of run r44; its clock tree is built to
-mend that miss (e17d885), and run r46 takes it through the layout: on
-its ECO's round 2 database no clock pin is over 0.40 ns at ss or ff
-(worst 0.3455 ns), but its final database had not been judged when
-these figures were written, so the figures in the table below remain
-run r44's.
+mend that miss (e17d885), and run r46 takes it through the layout to a
+final database on which the clock slew check finds no clock pin over
+0.40 ns at ss, tt or ff (worst 0.3468 ns at ss). Run r46's whole sign-off
+run had not finished when these figures were written, so the figures in
+the table below remain run r44's unless a row names run r45 or r46.
 
 **Release 1.0 is built from commit f923be2 and signed off** (run r21,
 runs/r21_release.rst: SIGNOFF PASS, 28 checks), with the rate-controller
@@ -60,7 +61,7 @@ give release 1.0's figures where run r44 has none of its own.
 | AXI4-Lite clock, bypass clock | 40 MHz synchronous to clk; 62.5 MHz asynchronous | lite_clk timed as synchronous, bypass_clk joins neither (crossings check passes) | run r44, sign-off |
 | Modes, scan and clock gating | func and shift at 20 MHz; full scan; clock gating | both modes timed, shift mode with scan_en as a clk input (25 ns of the 50 ns period); 10 chains of 7,052 flops flush in the scan simulation of the final netlist | run r44, sign-off and tests/scan |
 | Port budgets | samples 5.0, previous line 6.8, count 5.6, indices 5.0, reconstructed 6.8, AXI4-Lite 12.5, bypass 7.2 ns | constrained as specified in constraints/func.sdc (sdc and constrained checks pass); port skew 0.229 ns | run r44, sign-off |
-| Maximum transition | 0.75 ns data, 0.40 ns clock | data: no pin over slew or capacitance at ss, tt or ff (electrical 19 of 19), test_mode's slew at u_rst_core's gates 0.122 ns on the clock-tree database; clock: **missed** on run r44's layout, 19 clock pins over 0.40 ns at ss in both modes (worst clock_tree_clk_112/A 0.4502 ns), which sign-off's electrical item passes (Known issues) | runs r44 and r45, sign-off (electrical) and scripts/clock_slew.tcl |
+| Maximum transition | 0.75 ns data, 0.40 ns clock | data: no pin over slew or capacitance at ss, tt or ff (electrical 19 of 19), test_mode's slew at u_rst_core's gates 0.122 ns on the clock-tree database; clock: **missed** on run r44's layout, 19 clock pins over 0.40 ns at ss in both modes (worst clock_tree_clk_112/A 0.4502 ns), which sign-off's electrical item passes; met on run r46's final database, 0 of 12,012 clock pins over, worst 0.3468 ns at ss (Known issues) | runs r44, r45 and r46, sign-off (electrical) and scripts/clock_slew.tcl |
 | Clock trunks on met3/met4 at twice minimum width | every clock net above the leaf buffers; a report that fails on any deviation | fails: 2,754 deviations on 642 trunk nets of the final database, met1 and met2 pieces beside the pins; 0 on the routed database; the report fails on its bad case, as it must | run r44, scripts/clock_trunks.py and scripts/trunk_guides.py |
 | Outline | 3:2 at 45% starting utilization, fixed at RTL freeze | 2,916.4 x 1,958.4 um = 5,711,478 um2; die_area goal passes | run r44, sign-off |
 | Pin edges | samples, previous line, AXI4-Lite north; coder, count, reconstructed south; bypass in west, out east | the final database's pin table (doc/pin_table_final.txt) equals flow/pin_table.txt | run r21, flow/pin_order.py |
@@ -194,12 +195,14 @@ show, by the names of sign-off's items:
   both items. The own check scripts/clock_slew.tcl (`make clock-slew`)
   reports them. e17d885 builds the tree to at most 0.30 ns of Liberty
   slew per net at ss, splitting such nodes and adding spine repeaters.
-  Run r46, the layout of that tree, reads 0 of 11,996 clock pins over
-  the limit at ss and ff on its ECO's round 2 database (worst 0.3455 ns,
-  clkbuf_leaf_5_bypass_clk/A; the ECO's own report also finds no pin over
-  an SDC limit); the final database of run r46 was not judged by the
-  clock slew check, the whole sign-off run or the other own checks
-  within this record, so both items stay listed here until it is.
+  On run r46, the layout of that tree, the check's six sessions on the
+  final database find 0 of 12,012 clock pins over the limit (worst
+  0.3468 ns at ss, clkbuf_leaf_5_bypass_clk/A; tt 0.2196, ff 0.1591), and
+  the ECO's own report finds no pin over an SDC limit. Run r46's whole
+  sign-off run and its own checks through `make signoff` (the check's
+  driver and its bad case among them) had not finished within this
+  record, so the two items stay listed here until a whole run of the
+  present head shows them.
 
 ## Building and testing
 
