@@ -133,8 +133,13 @@ func   ff      12,012  0     0.1591 clkbuf_leaf_5_bypass_clk/A
 shift  ff      12,012  0     0.1591 clkbuf_leaf_5_bypass_clk/A
 =====  ======  ======  ====  ======================================
 
-The whole sign-off run, the views' checks and the own checks of run r46
-(the check's driver with its summary, and checks-bad among them) had not
-finished when this record was written, so run r46 has no sign-off verdict
-here, and its setup and hold figures are the ECO's own. The layout
+``make views`` then stopped on run r46's final database: view_timing's
+own guard, that folding the grade set's derates into the SDF moves the
+worst setup slack by at most 1 ps, failed on the ss aged view (0.1394 ns
+with the derates, 0.0799 ns folded; the fresh ss, tt and ff views were
+written). So run r46 has no complete set of hand-off views, and the own
+checks, which ``make signoff`` runs after the views, did not run; the
+cause was not looked into. The whole sign-off run of run r46 had not
+finished when this record was written, so run r46 has no sign-off
+verdict here, and its setup and hold figures are the ECO's own. The layout
 picture doc/images/pqr_r46_routed.png is drawn from run r46's GDS.

@@ -199,10 +199,17 @@ show, by the names of sign-off's items:
   final database find 0 of 12,012 clock pins over the limit (worst
   0.3468 ns at ss, clkbuf_leaf_5_bypass_clk/A; tt 0.2196, ff 0.1591), and
   the ECO's own report finds no pin over an SDC limit. Run r46's whole
-  sign-off run and its own checks through `make signoff` (the check's
-  driver and its bad case among them) had not finished within this
-  record, so the two items stay listed here until a whole run of the
+  sign-off run had not finished within this record, and its own checks
+  through `make signoff` (the check's driver and its bad case among them)
+  did not run, since `make views` stopped on its final database (next
+  item); so the two items stay listed here until a whole run of the
   present head shows them.
+- Hand-off views of run r46: `make views` stops on the ss aged view,
+  where folding the grade set's derates into the SDF moves the worst
+  setup slack from 0.1394 to 0.0799 ns, against the view generator's own
+  1 ps guard (flow/backend/view_timing.tcl). Not looked into; the fresh
+  ss, tt and ff views were written. doc/integration.rst still describes
+  release 1.0's views.
 
 ## Building and testing
 
