@@ -141,5 +141,11 @@ written). So run r46 has no complete set of hand-off views, and the own
 checks, which ``make signoff`` runs after the views, did not run; the
 cause was not looked into. The whole sign-off run of run r46 had not
 finished when this record was written, so run r46 has no sign-off
-verdict here, and its setup and hold figures are the ECO's own. The layout
+verdict here, and its setup and hold figures are the ECO's own. The
+items it had printed by then all passed: design, size, structure,
+equiv (6 of 6), bench (17 of 17), coverage, antenna, placement, power,
+macros, gatesim (24 of 24), exceptions, clocks, constrained, sdc,
+routing, ir, mutants, lvs (10 of 10) and rtl (7 of 7, so the rtl
+item's 'tool:' rows would be stale on this database); slack,
+electrical, drc and the rest had not been printed. The layout
 picture doc/images/pqr_r46_routed.png is drawn from run r46's GDS.
