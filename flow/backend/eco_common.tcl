@@ -468,9 +468,10 @@ proc balance_tree {ports} {
 # of the clock trees (the upper levels, SRAM leaf cells, swapped and pad
 # cells) is held the same way to PQR_CLOCK_TREE_SLEW at ss, which keeps the
 # extracted slew within the SDC's 0.40 ns on clock paths; there a clkbuf_2
-# steps to a clkbuf_4 and a clkbuf_8 to a clkbuf_16, and a clkbuf_16 over
-# it has no faster cell and is counted. With check set, nothing is swapped
-# and the count of cells over their limit is returned.
+# steps to a clkbuf_4 and a clkbuf_8 to a clkbuf_16. A clkbuf_16 over it has
+# no faster cell: it is reported, left out of the count and left for the
+# clock slew check to judge. With check set, nothing is swapped and the count
+# of cells over their limit that have a faster cell is returned.
 proc clock_slew_guard {limit {check 0}} {
     set tree_limit $::env(PQR_CLOCK_TREE_SLEW)
     set delays {}
