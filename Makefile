@@ -97,7 +97,7 @@ views-checks:
 # Each own check runs on its own and reports PASS or FAIL whatever the others
 # give; the target fails when one of them fails. The summary goes to
 # build/checks/own_checks.txt.
-OWN_CHECKS ?= reset-sim scan-sim hold-matrix aged-reports clock-report clock-slew reset-paths checks-bad \
+OWN_CHECKS ?= reset-sim scan-sim hold-matrix aged-reports clock-report clock-slew fold-arcs reset-paths checks-bad \
 	trunk-guides trunk-guides-bad trunks-routed trunks trunks-bad
 OWN_SUMMARY = build/checks/own_checks.txt
 

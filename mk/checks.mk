@@ -9,7 +9,7 @@ CHECKS_SRAM_LIB ?= build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.
 CHECKS_OPENROAD = PQR_ROOT=$(CURDIR) PQR_THREADS=$(CHECKS_THREADS) PQR_SRAM_LIB=$(CHECKS_SRAM_LIB) \
 	openroad -exit -no_init
 
-.PHONY: reset-sim reset-sim-rtl reset-sim-netlist scan-sim hold-matrix aged-reports clock-report clock-slew reset-paths checks-bad
+.PHONY: reset-sim reset-sim-rtl reset-sim-netlist scan-sim hold-matrix aged-reports clock-report clock-slew fold-arcs reset-paths checks-bad
 
 # Reset simulation
 RESET_NETLIST ?= $(BACKEND_RESULTS)/6_final.v
@@ -71,6 +71,15 @@ clock-slew:
 	PQR_ODB=$(CLOCK_ODB) PQR_SPEF_SS=$(CLOCK_SPEF_SS) PQR_SPEF_TT=$(CLOCK_SPEF_TT) PQR_SPEF_FF=$(CLOCK_SPEF_FF) \
 		PQR_OUT=$(CHECKS)/clock_slew $(CHECKS_OPENROAD) scripts/clock_slew.tcl
 
+# The grade set's derates folded into the hand-off views' delays, arc by arc,
+# on the final database with the views' parasitics
+FOLD_ODB ?= $(BACKEND_RESULTS)/6_final.odb
+FOLD_SPEF ?= $(BACKEND)/views
+
+fold-arcs:
+	mkdir -p $(CHECKS)/fold_arcs
+	PQR_ODB=$(FOLD_ODB) PQR_SPEF=$(FOLD_SPEF) PQR_OUT=$(CHECKS)/fold_arcs $(CHECKS_OPENROAD) scripts/fold_arcs.tcl
+
 # Reset reach and clear-arc timing on the routed database, at ss aged and at
 # ff fresh and aged for hold and removal through the clear arcs
 RESET_PATHS_ODB ?= $(BACKEND_RESULTS)/6_final.odb
@@ -126,4 +135,7 @@ checks-bad:
 	! PQR_ODB=$(PLACED_ODB) PQR_PARASITICS=placement PQR_OUT=$(BAD)/clock_slew $(CHECKS_OPENROAD) \
 		scripts/clock_slew.tcl > $(BAD)/clock_slew.log
 	grep -q "clock_slew: FAIL: ss_100C_1v60 func: [1-9][0-9]* of [0-9]* clock pins over 0.4" $(BAD)/clock_slew.log
+	! PQR_ODB=$(FOLD_ODB) PQR_SPEF=$(FOLD_SPEF) PQR_FOLD_VIEWS=pqr_ss_100C_1v60_aged PQR_FOLD_DAMAGE=edges \
+		PQR_OUT=$(BAD)/fold_arcs $(CHECKS_OPENROAD) scripts/fold_arcs.tcl > $(BAD)/fold_arcs.log
+	grep -q "fold_arcs: FAIL: pqr_ss_100C_1v60_aged view: [1-9][0-9]* of [0-9]* arcs off by more than 0.1 ps" $(BAD)/fold_arcs.log
 	@echo "checks-bad: every check fails on its bad case"

@@ -268,7 +268,7 @@ VIEW_OPENROAD = openroad -exit -no_init -threads 2
 space := $(subst ,, )
 VIEW_ENV = PQR_ROOT=$(ROOT) PQR_ODB=$(VIEW_ODB) PQR_SRAM_LIB=$(SRAM_LIB) PQR_SPEF=$(VIEWS) PQR_VIEWS=$(VIEWS)
 views_sources = $(eco_sources) \
-	$(addprefix $(ROOT)/flow/backend/,view_other.tcl view_sdc.tcl view_timing.tcl derate_sdf.py derate_liberty.py) \
+	$(addprefix $(ROOT)/flow/backend/,view_other.tcl view_sdc.tcl view_timing.tcl view_fold.tcl derate_sdf.py derate_liberty.py) \
 	$(ROOT)/constraints/shift.sdc $(ROOT)/scripts/check_abstract.py $(ROOT)/scripts/damage_abstract.py
 views_inputs = $(views_sources) $(VIEW_ODB) $(VIEW_GDS) $(SRAM_LIB)
 views_results = $(addprefix $(VIEWS)/,$(VIEW_FILES))
