@@ -200,7 +200,12 @@ pqr_<corner>_<age>_early.lib   the same with the earliest clock-to-output,
 
 Each Liberty view is written in a session with that corner alone, from the
 SDC without set_driving_cell, and the grade set's derates are carried into
-it through an SDF (write_timing_model ignores derates). scripts/check_abstract.py
+it through an SDF (write_timing_model ignores derates). Where a cell has
+two arc sets between the same pins (xor2, xnor2, xnor3, mux2 and mux2i),
+that SDF gives each input edge an entry of its own, so that every arc
+keeps its own delay (flow/backend/view_fold.tcl), and the own check
+scripts/fold_arcs.tcl compares every folded arc with its derated delay in
+each view and each early view. scripts/check_abstract.py
 compares every port's setup, hold and clock-to-output in each view with the
 block's own timing on the same conditions and fails beyond 20 ps (on
 run r21 every view is within 7.1 ps, the worst a bypass_out_data
