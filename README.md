@@ -201,11 +201,10 @@ while the flow takes the design through detailed placement. The placed design
 is held to the floorplan and scan targets, its reset clear paths are timed
 (scripts/check_reset_paths.tcl), each of these checks is shown failing on its
 bad case, and `signoff run --early` runs on the placed database. CI runs at
-most 12 threads. A rehearsal from a clean clone of eb9e22f, with an empty
-HOME and only the system's directories on PATH, passed in 39 min 52 s
-beside run r47's clock tree and global route (59e030b: 22 min 25 s on an
-otherwise idle machine); the commits after it change only documents, run
-records, the sign-off record and a pending row's text.
+most 12 threads. A rehearsal from a clean clone of 4baa3f0, with an empty
+HOME and only the system's directories on PATH, passed in 44 min 40 s
+beside run r47's detailed route and ECO (eb9e22f: 39 min 52 s beside its
+global route; 59e030b: 22 min 25 s on an otherwise idle machine).
 
 CI places the design as the layout does (`make place`, the base variant at
 NUM_CORES 8), so the placed checks judge the placement that the back end
