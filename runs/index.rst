@@ -50,7 +50,7 @@ r43  8763243, clean clone        GRT (stopped)      -1.18   -3.64   n/a         
 r44  fdc71da to 7192d43, clean   whole sign-off     +0.065  0.00    +0.081 (so)     0 (GRT)      0 deck      0.730 mm2
 r45  47d431f, clean clone        final db, slew     n/a     n/a     n/a             n/a          n/a         n/a
 r46  e17d885, e0a0b41 ECO        final db (ECO)     +0.065  0.00    +0.050 (eco)    0 (GRT)      0 router    n/a
-r47  0a3ec63, clean clone        layout (running)   n/a     n/a     n/a             n/a          n/a         n/a
+r47  0a3ec63, 1ab68ed, clean     whole sign-off     +0.139  0.00    +0.082 (so)     0 (GRT)      0 deck      0.732 mm2
 r48  eb9e22f, 39b3ea2 build      whole sign-off     +0.139  0.00    +0.082 (so)     0 (GRT)      0 deck      0.732 mm2
 ===  ==========================  =================  ======  ======  ==============  ===========  ==========  ==========
 
@@ -86,9 +86,8 @@ the same way, r42 was stopped in its placement when the RTL changed again,
 and r44's come from the whole sign-off run on its final database
 (runs/r41_release.rst). Run r45 rebuilt run r44's layout to read its
 clock-path slew, and run r46 is the layout of the mended clock tree
-(runs/r45_clock_slew.rst). r48's come from the whole sign-off run on its
-final database, and its cell area is sign-off's; r47 is a clean layout
-that had not finished (runs/r47_views_fold.rst).
+(runs/r45_clock_slew.rst). r47's and r48's come from the whole sign-off run on the final database,
+and their cell area is sign-off's (runs/r47_views_fold.rst).
 Run r21 is the release run of release 1.0, from a
 clean checkout of f923be2. Run r46's are its ECO's round 3 readings on the final database
 (runs/r45_clock_slew.rst). Run r14's are the ECO's first
@@ -100,9 +99,9 @@ area.
 runs/signoff.csv holds the figures of run r48's whole sign-off run, written
 by ``signoff run --record`` in that run's ``make signoff`` (runs r11's,
 r12's, r15's, r16's, r17's, r21's, r28's, r30's and r44's are in the
-file's history). Run r48 gives SIGNOFF PASS on the present design and
-run r47 is a clean layout of the same inputs, unfinished at this record
-(runs/r47_views_fold.rst).
+file's history). Run r48 gives SIGNOFF PASS on the present design, and
+run r47, from a clean clone, gives the same final DEF and writes the
+same figures (runs/r47_views_fold.rst).
 Run r31 recorded its own in its build folder; they are not kept, since its
 database breaks scan shift (runs/r30_release.rst).
 

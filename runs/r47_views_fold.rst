@@ -76,12 +76,18 @@ Runs
 ----
 
 Run r47 is ``make layout`` from a clean clone of 0a3ec63, started at the
-beginning of this work, with eb9e22f pulled into it before its ECO: the
-layout inputs of both are those of 39b3ea2. Synthesis and placement took
-37 min, the clock tree 15 min, the global route 135 min. Its global
-route's log equals, line for line apart from run times, that of a clean
-``make signoff`` of 39b3ea2, whose build folder run r48 continues. Run
-r47 had not finished when this record was written.
+beginning of this work, then ``make signoff`` in the same build folder
+after 1ab68ed was pulled (no layout input changed, so every layout stage
+was kept). Synthesis and placement took 37 min, the clock tree 15 min,
+the global route 135 min, the detailed route about 30 min and the ECO
+about 50 min, with the same round 3 readings as run r48 (setup +0.065,
+hold +0.050, nothing to repair). Its final DEF equals run r48's byte for
+byte, its whole sign-off run gives SIGNOFF PASS with 28 passed and writes
+the same 15 figures to runs/signoff.csv, check_abstract's worst is 7.6
+ps, and the clock slew and fold checks read as run r48's below.
+Of its own checks, reset-sim, scan-sim, hold-matrix, aged-reports,
+clock-report, clock-slew, fold-arcs and reset-paths had passed when this
+record was written; checks-bad and the trunk checks were still running.
 
 Run r48 is ``make signoff`` of eb9e22f in a copy of the build folder of
 that clean run of 39b3ea2, which had stopped in ``make views`` on the

@@ -31,8 +31,10 @@ of the build folder of a clean `make signoff` of 39b3ea2, which had
 stopped in `make views` as run r46 had; every stage before the ECO was
 kept by its content stamps, since its inputs are those of eb9e22f, and
 the ECO, the whole sign-off run, the views and the own checks ran at
-eb9e22f. The figures below are run r48's unless a row names another
-run.
+eb9e22f. Run r47, `make layout` from a clean clone of 0a3ec63 and then
+`make signoff` at 1ab68ed in the same folder, gives the same final DEF
+byte for byte and SIGNOFF PASS with the same recorded figures. The
+figures below are run r48's unless a row names another run.
 
 **Release 1.0 is built from commit f923be2 and signed off** (run r21,
 runs/r21_release.rst: SIGNOFF PASS, 28 checks), with the rate-controller
