@@ -85,9 +85,9 @@ hold +0.050, nothing to repair). Its final DEF equals run r48's byte for
 byte, its whole sign-off run gives SIGNOFF PASS with 28 passed and writes
 the same 15 figures to runs/signoff.csv, check_abstract's worst is 7.6
 ps, and the clock slew and fold checks read as run r48's below.
-Of its own checks, reset-sim, scan-sim, hold-matrix, aged-reports,
-clock-report, clock-slew, fold-arcs and reset-paths had passed when this
-record was written; checks-bad and the trunk checks were still running.
+Its own checks give 13 of 14, as run r48's: the clock trunk report fails
+on the final database with the same 2,810 deviations on 773 trunk nets,
+and every other check, checks-bad among them, passes.
 
 Run r48 is ``make signoff`` of eb9e22f in a copy of the build folder of
 that clean run of 39b3ea2, which had stopped in ``make views`` on the
